@@ -1,0 +1,643 @@
+=========================
+Afognak-BFC specification
+=========================
+
+Afognak-BFC forms two uplink beams from the sixteen antennas of a radio
+sub-panel and corrects them for mutual coupling and receive calibration. It is
+one flat ASAP7 block, ``bfc``, on a single clock ``clk`` at 1105.92 MHz
+(904.2 ps), which is nine cycles for each sample at 122.88 Msps. Samples
+arrive on the west edge in frames of nine cycles. Slots 0 to 7 of a frame carry
+two antennas each, and slot 8 carries one configuration word. For every
+complete frame four MAC lanes apply the effective weights to the sixteen
+samples, and the output stage sends one 64-bit beat with both beams east. At
+each symbol marker the merge engine multiplies the symbol's raw beam weights by
+the 16 x 16 coupling inverse, scales each antenna column by its calibration
+gain and writes the result into the shadow bank, which then becomes the active
+bank.
+
+Ports, word layouts, configuration packets, error events and the outcome of
+requests that meet are specified in *Afognak-BFC interface*. This document
+gives the internal behaviour, the floorplan, clocking, power and timing.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - contents
+   * - control
+     - ``bfc_ctrl``
+     - slot counter, ``aligned``, compute step counter, symbol index, bank and
+       enable tag, registered clock-gate enables
+   * - input collector
+     - ``bfc_collector``
+     - input register ``in_q``, two 512-bit sample banks (fill and compute)
+       with one clock gate per beat position and bank, read of antennas k and
+       8+k into ``sample_q``
+   * - configuration decoder
+     - ``bfc_cfg``
+     - packet parser, raw-store and coupling-store write requests, sixteen
+       calibration gains in flops, mode word
+   * - merge engine
+     - ``bfc_merge``
+     - two complex MACs sharing each coupling read, one time-shared real
+       multiplier for the gain, rounding, shadow-bank writes
+   * - weight path
+     - ``bfc_weights``
+     - the four bank macros, read issue, macro-side register (96 bits), write
+       routing to the shadow bank
+   * - MAC lanes
+     - ``bfc_lane``, 2 x ``BEAMS``
+     - operand registers, two-stage complex multiplier, 32-bit accumulator
+   * - output stage
+     - ``bfc_output``
+     - half-sum adders, rounding, saturation, zero mask, output registers
+   * - wrappers
+     - ``bfc_sram_128x64``, ``bfc_sram_256x64``, ``bfc_sram_256x32``,
+       ``bfc_clock_gate``
+     - the kit macros with their request registers and clock gates, and
+       ``ICGx1_ASAP7_75t_L``
+
+Lane 2b forms beam b over antennas 0 to 7, and lane 2b+1 forms beam b over
+antennas 8 to 15. Each lane takes one antenna and its weight in each of the
+eight steps of a frame.
+
+Cycle numbering
+===============
+
+Cycle c is the interval between rising edges c and c+1 of ``clk``. A value at
+the pins in cycle c is captured by the edge that ends cycle c and is visible in
+the register in cycle c+1. The input register ``in_q`` therefore holds in cycle
+t the beat that was at the pins in cycle t-1. In this document p is the pin
+cycle of any beat, c0 the pin cycle of beat 0 of a frame and m the pin cycle
+of a marker.
+
+Frame alignment
+===============
+
+Alignment acts on the beat in ``in_q``. A marker is a beat with both valid and
+sym set. The slot of the beat in ``in_q`` is 0 for a marker and ``count``
+otherwise, and ``count`` is loaded with the slot plus one, or with 0 after slot
+8. The counter runs modulo 9 from reset whether or not ``aligned`` is set.
+
+While ``aligned`` is clear, every beat except a marker is ignored. A marker sets
+``aligned`` without error and is slot 0 of a new frame. While ``aligned`` is
+set, a valid beat in slots 0 to 7 is written into the fill bank at the position
+of its slot, and the validity of each slot is recorded. A valid word in slot 8
+goes to the configuration decoder. A sample is never taken from slot 8.
+
+A frame is judged in the cycle in which ``in_q`` holds its slot 7, counting
+slot 7 itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - valid beats in slots 0 to 7
+     - frame
+     - result
+   * - all eight
+     - complete
+     - handed over to the compute side in the same cycle
+   * - none
+     - idle
+     - nothing happens, no output beat and no error
+   * - some
+     - partial
+     - dropped with an error event, and ``aligned`` is cleared in the same
+       cycle, so the following slot 8 is ignored and an open packet is cut off
+
+A marker that arrives while ``aligned`` is set at a count other than 0 realigns
+the counter. Its outcome at each count is listed in *Afognak-BFC interface*,
+section "Requests that meet". A frame whose slot-0 beat was a marker is a
+marker frame, and its output beat carries ``out_sym``. Note that a slip of the
+upstream framing that keeps every beat valid cannot be detected in band. It
+lasts until the next marker.
+
+Compute pipeline and latency
+============================
+
+The handover of a complete frame takes place in its judging cycle c0+8. At the
+end of that cycle the fill pointer flips, so the frame's bank becomes the
+compute bank. The same cycle samples the frame's tag and starts a step counter
+that issues step k (antennas k and 8+k, k = 0 to 7) in cycle c0+8+k. The step
+counter, not the slot counter, drives the compute-bank read, the weight read,
+the lane enables and the output valid, so a realigning marker never disturbs a
+frame that has been handed over. Because steps start only at the handover, a
+weight read is never speculative and a partial frame never clocks a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - contents for one complete frame
+   * - c0+1 to c0+8
+     - ``in_q`` holds beats 0 to 7, and beat b is written into the fill bank
+       at the end of cycle c0+1+b
+   * - c0+8
+     - handover, tag sampled, weight request for step 0 formed
+   * - c0+8+k
+     - weight request for step k (row k of the tagged bank, macros of enabled
+       beams only) loaded into the SRAM request registers at the end of the
+       cycle
+   * - c0+9+k
+     - SRAM access
+   * - c0+10+k
+     - SRAM data valid and loaded into the macro-side register after the bank
+       select, and antennas k and 8+k read from the compute bank into
+       ``sample_q``
+   * - c0+11+k
+     - ``step_valid`` at the lanes (``step_first`` for k = 0), operand
+       registers load at the end of the cycle
+   * - c0+12+k
+     - operand registers hold step k
+   * - c0+13+k
+     - multiplier stage 1 holds step k (partial products, compression)
+   * - c0+14+k
+     - multiplier stage 2 holds step k (complex product, 29 bits)
+   * - c0+15+k
+     - accumulator holds the sum of steps 0 to k (step 0 clears it)
+   * - c0+22
+     - accumulator holds the eight-term sum, half-sum register loads
+   * - c0+23
+     - half-sum register holds two 33-bit sums for each beam
+   * - c0+24
+     - rounded and saturated beams (zero for a beam disabled in the tag)
+   * - c0+25
+     - output register, ``out_valid`` high
+
+The latency from beat 0 at the pins to the output beat is 25 cycles against the
+budget of 30, so 5 cycles are in reserve. The compute bank is read only in
+cycles c0+10 to c0+17. Its earliest overwrite is at the end of cycle c0+17,
+when markers replace slot 8 in two frames running, so no read meets a write.
+Frames can follow each other every 8 cycles (a marker in place of slot 8) or
+every 9, and the lanes accept a new step 0 in the cycle after step 7 of the
+previous frame.
+
+The bank select and the beam enables form the frame's tag
+(``{bank_sel, en_active}``), which is sampled from the values visible in cycle
+c0+8. The tag travels with the frame through the weight read, the macro-side
+select, every lane stage enable and the output zero mask, so every frame uses
+one weight set and one set of enables. A beam disabled in the tag has its
+macro left unclocked, its two lanes' root gates closed and its half of the
+output beat forced to zero.
+
+Arithmetic
+==========
+
+Complex values are packed as {im, re}. Samples and beams are I (re) and Q (im).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - format
+     - packing
+   * - samples, beam outputs
+     - 16-bit signed integer
+     - {Q[31:16], I[15:0]}
+   * - raw and effective weights
+     - 12-bit signed, 11 fraction bits
+     - {im[23:12], re[11:0]}
+   * - coupling inverse C[i][j], gains g[j]
+     - 16-bit signed, 14 fraction bits
+     - {im[31:16], re[15:0]}
+
+The lane forms the plain complex product p = w x, with re = wr xr - wi xi and
+im = wr xi + wi xr. Each real product is 28 bits and each of re and im is 29
+bits. The accumulator sums the eight products of a frame in 32 bits for re and
+for im. The half-sum s[b] = acc[2b] + acc[2b+1] is 33 bits, and the output is
+y[b] = sat16(rhe(s[b], 11)) for re and im separately.
+
+The merge engine computes, for beam b and column j,
+
+* t[b][j] = sum over i = 0 to 15 of w[b][i] C[i][j], with 28-bit real
+  products, 29-bit complex terms and a 33-bit sum with 25 fraction bits,
+* e[b][j] = t[b][j] g[j], 50 bits with 39 fraction bits,
+* weff[b][j] = sat12(rhe(e[b][j], 28)) for re and im separately,
+
+where w[b][i] are the raw weights of the symbol being merged. Nothing is
+rounded between these steps.
+
+rhe(v, n) drops n bits of the signed integer v with round half to even. With
+q = floor(v / 2^n) and r = v - q 2^n, the result is q + 1 if r > 2^(n-1), or if
+r = 2^(n-1) and q is odd, and q otherwise. satW(v) clamps v to the range
+-2^(W-1) to 2^(W-1) - 1.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 17 13 20 26
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+     - word layout
+   * - ``u_weff0_a``, ``u_weff0_b``, ``u_weff1_a``, ``u_weff1_b``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - effective-weight banks 0 and 1, ``_a`` beam 0, ``_b`` beam 1
+     - row k (0 to 7) holds the weight of antenna 8+k in [55:32] and of
+       antenna k in [23:0], rows 8 to 127 unused
+   * - ``u_raw0``, ``u_raw1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - raw beam weights, ping-pong per slot of 14 symbols
+     - word 16s + 8b + a (symbol s, beam b) holds weight 2a+1 in [55:32]
+       and weight 2a in [23:0], 224 of 256 words used
+   * - ``u_cinv``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - coupling inverse
+     - word 16i + j holds C[i][j]
+
+The seven macros cover 4 x 361.15 + 2 x 702.24 + 351.12 = 3,200.2 um2. Unused
+write-data bits are written as 0. The sixteen calibration gains sit in flops,
+one 32-bit word each.
+
+Each macro sits in its wrapper as ``u_macro``, behind request registers (the
+request valid bit is reset, address and data are not) and its own clock gate,
+which is enabled by the registered request. A request loaded at the end of
+cycle t is the macro's access in cycle t+1, and read data are valid in cycle
+t+2 only. The kit gives only black-box views of ``fakeram7_128x64`` and
+``fakeram7_256x32``, so the testbench uses the project's own behavioural model
+of each macro type. The model writes on the clock edge when ce_in and we_in are
+high, returns the old contents in the next cycle and returns unknown data after
+a cycle without ce_in.
+
+Symbols, merge and bank swap
+============================
+
+Every marker is a symbol boundary, whether it aligns, realigns or arrives at
+count 0 or 8. With the marker in ``in_q`` in cycle t_m = m+1, the following
+happens at the end of t_m.
+
+* If ``commit_pending`` is set, ``raw_sel`` flips, the merge takes symbol 0,
+  ``next_symbol`` becomes 1 and ``commit_pending`` is cleared. Otherwise the
+  merge takes ``next_symbol``, which then advances and wraps from 13 to 0 on
+  the same store.
+* ``en_pending`` is loaded with the mode word's beam enables as visible in
+  cycle t_m, which includes a mode word decoded in cycle t_m - 1.
+* The merge starts. If the merge was busy in cycle t_m, an error event is
+  raised in t_m and the running merge is abandoned without a swap.
+
+``commit_pending`` is set by a mode word with commit = 1 and is cleared only by
+a marker or a reset, so a later mode word without commit leaves it set.
+Type-1 packets write the raw store that is not selected by ``raw_sel``, and the
+merge reads the selected store. After reset ``raw_sel`` is 0, ``next_symbol``
+is 0 and ``commit_pending`` is clear.
+
+Read order
+----------
+
+The merge issues 256 read requests, n = 0 to 255. With jo = n >> 4 and
+i = n & 15, request n reads coupling word 16i + j, where j is jo/2 for even jo
+and 8 + (jo-1)/2 for odd jo (columns 0, 8, 1, 9 and so on to 7, 15). It also
+reads raw word 16 symbol + 8 (i & 1) + (i >> 1) from the selected store, so
+the requests i = 2a and 2a+1 bring w[0][2a], w[0][2a+1], w[1][2a] and
+w[1][2a+1]. Each coupling entry is read once and multiplied by the weights of
+both beams.
+
+A request is loaded into the store request registers at the end of every cycle
+after t_m whose slot (as defined under frame alignment) is 0 to 7, until all
+256 are issued. Request n is therefore loaded at the end of cycle
+m + 1 + 9 floor((n+1)/8) + ((n+1) mod 8), and the last one at the end of m+289.
+Configuration writes are requested in slot-8 cycles only and reach their store
+in the following cycle, which is never a merge access cycle, so the two never
+meet on a macro port. The gain g[j] is sampled at the end of the access cycle
+of request (i = 15, j). What a merge read sees of a configuration write is
+given in *Afognak-BFC interface*, section "Requests that meet".
+
+When columns k and 8+k are complete, the merge writes row k of both shadow
+macros (``_a`` for beam 0, ``_b`` for beam 1) once, with the word
+{8'b0, weff[b][8+k], 8'b0, weff[b][k]}. The shadow bank is bank
+``~bank_sel``.
+
+Swap
+----
+
+The merge's ``done`` is a registered pulse in cycle m+320, and the merge is busy
+in cycles m+2 to m+320. Every shadow-bank row write has its access at or before
+m+320. At the end of cycle m+320 ``bank_sel`` flips and ``en_active`` is loaded
+with ``en_pending``. A marker in ``in_q`` in any cycle from m+2 to m+320
+restarts the merge for its own symbol with an error and no swap.
+
+A frame uses the new weights and enables if and only if its handover cycle
+c0+8 is m+321 or later. With frames every nine cycles from the marker frame
+(c0 = m + 9n), the first frame with new weights is n = 35, whose handover is
+in cycle m+323. The testbench reports this figure as ``merge_cycles``, an upper
+bound on the merge time, against the limit of 2,048 cycles. Frames 0 to 34 use
+the previous weights and lie inside the 288-sample cyclic prefix.
+
+Frames handed over at or before m+320 make their last weight access in cycle
+c0+16, no later than m+328. The next merge that can swap starts with a marker
+in ``in_q`` in cycle m+321 or later, and its first row write comes about 40
+cycles after that marker, so a bank is never written while a frame still
+reads it.
+
+After reset ``bank_sel`` and ``en_active`` are 0, so every computed frame
+outputs zero until the first merge after reset has completed with beams
+enabled.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered once beside its pin
+into ``rst_q`` (``rst_q`` = ~``rst_n`` of the previous cycle), which is the
+synchronous reset of every unit, so ``rst_n`` low in cycle x clears the control
+registers at the end of cycle x+1. The registers cleared are:
+
+* the slot counter (to 0), ``aligned`` and the frame's validity record,
+* the step counter and every valid and enable pipeline,
+* the merge sequencer, busy and done,
+* the packet parser,
+* ``raw_sel``, ``next_symbol``, ``commit_pending``, the mode word,
+  ``en_pending``, ``en_active`` and ``bank_sel``,
+* the SRAM request valid bits,
+* ``out_valid``, ``out_sym`` and ``out_err``.
+
+Data registers are not reset and keep their contents through a reset. These
+are the sample banks, operand, multiplier and accumulator registers, gains,
+SRAM contents and ``out_data``. A reset abandons a running merge without a swap
+and an open packet without an error.
+
+While ``rst_q`` is high every clock gate that covers a reset register is forced
+open (enable OR ``rst_q``), so the reset reaches gated flops.
+
+The valid and marker bits of ``in_q`` are qualified with the ``rst_n`` pin
+itself, not with ``rst_q``. No beat is taken in a cycle in which ``rst_n`` is
+low, and a marker at the pins in the first cycle with ``rst_n`` high is taken
+and aligns the block. Because ``aligned`` is clear after reset, no beat other
+than a marker is taken before the first marker. The consequences at the ports
+are listed in *Afognak-BFC interface*, section "Reset".
+
+Clocking and scan
+=================
+
+Every register is clocked on the rising edge of ``clk``. There are no divided
+or generated clocks and no clock-domain crossings. Gating has two levels. A
+root gate sits at each unit (each lane, the merge engine, each bank half of the
+collector and each SRAM), and stage gates sit below it. Root and stage gate
+enables are registers loaded one cycle early from the slot or step counter,
+because gates near the root see an early clock. Small gates next to their own
+register group (SRAM request registers, gain words, configuration registers)
+may take an enable decoded in the same cycle. Every gate is a
+``bfc_clock_gate`` around ``ICGx1_ASAP7_75t_L``, and ``scan_en`` drives the SE
+pin of every gate.
+
+Each lane stage is enabled by the step's valid bit moving down the lane, so in
+steady state each stage idles one cycle in nine, one cycle later than the stage
+before it. A lane's root gate (``lane_on``) is open from c0+10 to c0+22 of
+every frame whose tag enables its beam. It therefore closes for a disabled beam
+and for idle or dropped frames once the previous frame has drained. Operand
+registers load only with ``step_valid``, so the multipliers see no input
+toggles while a lane is idle. The multiplier in *Cross-Layer Optimization for
+Power-Efficient and Robust Digital Circuits and Systems*, section
+"Fine-grained hardware-switch scheme for multiplier (MUL)", gates its idle
+unit but leaves that unit's first stage on unisolated inputs, which is avoided
+here.
+
+At least 90% of flops must sit behind a clock gate.
+
+In scan shift mode (``shift``, ``scan_en`` held at 1) the clock runs at
+100 MHz (10 ns). Eight chains of equal length (within one flop) are balanced
+and stitched by placement, from ``scan_in[7:0]`` to ``scan_out[7:0]``. Every
+flop is an ``SDFHx1``, which has only a QN output, so the chains invert. All
+flops share one clock edge, so no lockup latch is needed. In functional mode
+(``func``) ``scan_en`` is held at 0.
+
+Power and gating plan
+=====================
+
+The macros' Liberty view charges 1.345 pJ on each rising and each falling clock
+edge whether or not ce_in is high. At this clock that is
+2 x 1.345 pJ x 1105.92 MHz = 2.97 mW, about 3 mW for each macro and 20.8 mW
+for seven ungated macros. Each macro therefore has its own gate, opened only
+by a request, and the banks are split by beam so that a disabled beam stops its
+macro. At full load one macro of each beam is read in eight cycles of nine,
+which gives about 5.3 mW for the weight macros (W). The raw and coupling
+stores run only during the merge, about 290 cycles in a symbol of about
+39,000, and count as shared power.
+
+With lane power L, weight-macro power W and shared power S (input register,
+collector, clock trunk, control, output stage and leakage), the one-beam load
+draws (L/2 + W/2 + S) / (L + W + S) of full load. This stays at or below 60%
+when S is at most a quarter of L + W.
+
+In the idle run (no valid samples) every lane, bank macro, collector bank and
+stage gate stays closed, and only the clock trunk, control, the input register
+and leakage remain. Idle power must be at most 15% of full load. The seven
+macros leak 0.90 mW together (128.9 uW each in their view), so the full load
+must draw at least 6.0 mW for macro leakage alone to fit.
+
+The three ratios and the gated-flop share are estimated on the first placed
+netlist with activity from the RTL runs, so the gating plan is proved before
+routing. They are measured on the routed netlist with extracted parasitics at
+TT, 0.7 V, 25 C, with activity from the runs ``test=workload``, ``test=idle``
+and ``test=one_beam``. Figures that rest on the macros' abstract, typical-only
+view are estimates.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is 1.5 times as wide as it is tall. The core is sized so that standard
+cells and macros fill 54% of the core less the keep-out, which takes
+0.25 x 0.30 = 7.5% of the area. For die width W and height H,
+W x H x (1 - 0.075) x 0.54 = cells + macros, with W = 1.5 H. At plan time the
+core margin is neglected. With 5,000 um2 of cells and 3,200.2 um2 of macros
+the die is about 156.9 um by 104.6 um (16,417 um2), the keep-out is 39.2 um by
+31.4 um, and 117.7 um of width remain west of it.
+
+The outline is fixed from the first synthesized netlist at RTL freeze, and its
+width, height and area are recorded in this section then.
+
+Keep-out
+--------
+
+The keep-out covers 25% of the die width by 30% of its height in the northeast
+corner and is reserved for the ADC sampling-clock PLL. It is a hard placement
+blockage and a routing blockage on M1 to M7. It has no rows, and only M8 and
+M9 straps cross it.
+
+Placement
+---------
+
+The sample path runs west to east through the south band. The input register
+and collector sit at the west edge, the lanes in the centre and the output
+stage at the east edge below the keep-out. The north band, west of the
+keep-out, holds the configuration stores and the merge engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - macros
+     - orientation
+     - position
+   * - ``u_raw0``, ``u_raw1``, ``u_cinv``
+     - MY
+     - side by side in the northwest corner with a pin channel after each,
+       pins facing east toward the merge engine
+   * - ``u_weff0_a``, ``u_weff1_a``
+     - MY
+     - western column of two, between the merge engine and the keep-out,
+       directly above the beam 0 lanes
+   * - ``u_weff0_b``, ``u_weff1_b``
+     - R0
+     - eastern column of two, beside the keep-out, directly above the beam 1
+       lanes
+
+A macro's M4 pins lie on its west side at R0 and on its east side at MY. Only
+R0 and MY are used, so the pins stay horizontal. The two bank columns face each
+other across a routing channel that holds the macro-side read registers and the
+write routing, and no macro pin faces the keep-out or the die edge. Macros meet
+the core edge flush, to avoid short rows without taps. The three stores take
+41.8 um of width and the bank columns 33.4 um, each plus channels, out of the
+117.7 um west of the keep-out. The stores are 42.0 um tall and the bank columns
+43.2 um, which leaves about 61 um of height for the south band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - ``in_*`` (66 pins)
+     - beside the input register in the south band
+   * - east
+     - ``out_*`` (67 pins)
+     - below the keep-out, 73.2 um of edge, about 1.1 um a pin
+   * - south
+     - ``clk``, ``rst_n``, ``scan_*`` (19 pins)
+     - anywhere along the edge
+
+Layers and power grid
+---------------------
+
+Signal and clock routing stays on M1 to M7. The cells' own rails are on M1,
+and no power wiring is added on M2 to M7. The straps are M8 (horizontal) and M9
+(vertical) over the whole die, joined to the M1 rails by via stacks under each
+M9 strap and to each macro's M4 supply stripes by via stacks from above. The
+block's supply pins are on M9.
+
+Static IR drop must be at most 3% per rail, which is 21 mV at 0.7 V. The block
+is flat, so the whole 21 mV belongs to its one level. With M9 pairs every
+20 um the M1 rails drop about 8 mV by estimate. For the IR analysis each
+``fakeram7_128x64`` and ``fakeram_256x64`` draws 3 mW and the
+``fakeram7_256x32`` 2 mW.
+
+Timing budget
+=============
+
+Timing is checked at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The
+block is flat, so its one level is the whole timing picture and no budget is
+shared with another level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - item
+     - value
+     - derivation
+   * - clock period (``func``)
+     - 904.2 ps
+     - 1 / 1105.92 MHz
+   * - uncertainty, setup and hold
+     - 27 ps, 8 ps
+     -
+   * - input path, pin to input register
+     - 515 ps
+     - 904.2 - 362 - 27, less setup
+   * - output path, output register to pin
+     - 470 ps
+     - 904.2 - 407 - 27, less clock-to-output
+   * - SRAM clock-to-output
+     - 240 ps
+     - 218 ps derated by 10%
+   * - SRAM read, macro to register beside it
+     - 637 ps
+     - 904.2 - 240 - 27, less setup
+   * - SRAM request, register beside macro to macro
+     - 827 ps
+     - 904.2 - 50 (macro setup) - 27, less clock-to-output
+   * - SRAM hold
+     - 50 ps
+     - three to five hold buffers at each macro input
+   * - port register skew
+     - within 30 ps
+     - of the mean clock arrival
+   * - threshold voltage
+     - LVT base
+     - SLVT on at most 25% of cells
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so the insertion delay cancels for port registers near
+the mean. The input register therefore sits at the west pins and the output
+register at the east pins. The macros have only a typical view, so their
+clock-to-output is derated by 10% and their 50 ps setup and hold apply at every
+corner. Each multiplier takes two stages, and the 32-bit accumulate-and-clear
+loop (adder and clear multiplexer) closes alone in one stage.
+
+Size and BEAMS
+==============
+
+The top parameter ``BEAMS`` sets the lanes (2 x ``BEAMS``), the enables and the
+output. At ``BEAMS`` = 2 the block is estimated at about 4,500 flops, 16 lane
+multipliers and 9 merge multipliers, near 30,000 synthesized cells. The first
+synthesis counts the cells, and ``BEAMS`` is set to the value nearest 50,000
+placed cells.
+
+Only ``BEAMS`` = 2 is built, and a static check rejects any other value.
+``BEAMS`` = 3 needs 144 weight bits a cycle where a bank pair gives 128. Nine
+reads a frame give exactly the 1,152 bits that 48 weights need, so
+``BEAMS`` = 3 needs a packed weight path. Its weights would be packed across
+word boundaries in the banks (rows 0 to 8) and in the raw stores (18 words a
+symbol, 252 of 256), read in all nine slots through an aligner, and sent as two
+output beats a frame. That path gets its own review before any RTL is written
+for it.
+
+Known risks
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - risk
+     - plan
+   * - 96-bit weight read and sample fan-out to all lanes
+     - a register at the macros and one in each lane, and the collector
+       selects antennas k and 8+k, so 64 sample bits leave it a cycle
+   * - late clock-gate enables near the root
+     - enables from registers loaded one cycle early, and each root gate placed
+       near its sinks
+   * - keep-out pushes the banks away from the lanes
+     - banks directly above the lanes beside the keep-out, with two register
+       stages over the distance
+   * - accumulate-and-clear loop
+     - a 32-bit adder and a clear multiplexer alone in their stage
+   * - 30-cycle latency
+     - 25 cycles used, 5 in reserve
+   * - SRAM clock power and the one-beam ratio
+     - a gate for each macro, banks split by beam, ratios estimated at
+       placement
+   * - SRAM hold of 50 ps at every corner
+     - room for up to five hold buffers at each macro input

@@ -1,0 +1,37 @@
+include = "signoff/bfc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/bfc/base/1_synth.v"
+odb = "build/flow/results/asap7/bfc/base/6_final.odb"
+gds = "build/flow/results/asap7/bfc/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and the eight chains are stitched after it, so the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
