@@ -114,6 +114,18 @@ def loud_samples(rng):
              rng.choice((-32768, 32767, rng.randint(-32768, 32767)))) for _ in range(ANTENNAS)]
 
 
+# one antenna lit, so that the re or im sum of a beam is residue modulo 4096
+def tie_samples(weights, beam, part, residue, negative):
+    for antenna, (wr, wi) in enumerate(weights[beam]):
+        for factor, place in (((wr, wi)[part], 0), ((-wi, wr)[part], 1)):
+            if factor & 1:
+                value = residue * pow(factor, -1, 4096) % 4096 - (4096 if negative else 0)
+                samples = [(0, 0)] * ANTENNAS
+                samples[antenna] = (value, 0) if place == 0 else (0, value)
+                return samples
+    raise ValueError(f"beam {beam} has no odd weight")
+
+
 class Scenario:
     def __init__(self, name, seed, noise=True):
         self.name = name
@@ -154,9 +166,9 @@ class Scenario:
         self.since_marker = None
         self.drop_packet()
 
-    def gap(self, cycles):
+    def gap(self, cycles, sym=0):
         for _ in range(cycles):
-            self.pins(1, 0, 0)
+            self.pins(1, 0, sym)
 
     def garbage(self, cycles):
         for _ in range(cycles):
@@ -245,15 +257,15 @@ class Scenario:
     def pulses(self):
         return sum(word >> 64 & 1 for word in self.expected)
 
-    def write(self):
-        CASES.mkdir(parents=True, exist_ok=True)
+    def write(self, folder=CASES):
+        folder.mkdir(parents=True, exist_ok=True)
         for suffix, words in (("stim", self.stimulus), ("expect", self.expected)):
             lines = [BANNER] + ["%017x" % word for word in words]
-            (CASES / f"{self.name}.{suffix}").write_text("\n".join(lines) + "\n")
+            (folder / f"{self.name}.{suffix}").write_text("\n".join(lines) + "\n")
         meta = {"cycles": self.cycle}
         meta.update(self.meta)
         lines = [BANNER] + [f"{key} {value}" for key, value in meta.items()]
-        (CASES / f"{self.name}.meta").write_text("\n".join(lines) + "\n")
+        (folder / f"{self.name}.meta").write_text("\n".join(lines) + "\n")
         beats = sum(word >> 66 & 1 for word in self.expected)
         reasons = ", ".join(f"{key} {value}" for key, value in sorted(self.error_reasons().items()))
         print(f"{self.name}: {self.cycle} cycles, {beats} output beats, {self.pulses()} error pulses, "
@@ -395,6 +407,13 @@ def reset():
     scenario.reset(1, busy=True)
     scenario.gap(3)
 
+    # one-cycle resets while a frame sum is in the output pipeline
+    for late in range(4):
+        scenario.frame(marker=True)
+        scenario.frame(short=True)
+        scenario.gap(late)
+        scenario.reset(1, busy=True)
+
     # error events just before a reset
     scenario.frame(marker=True, slot8=invalid_header(5))
     scenario.frame(cut=1)
@@ -479,6 +498,9 @@ def realign():
     # marker in place of slot 8 after a complete frame
     scenario.symbol(38)
 
+    # marker flag on beats that are not valid
+    scenario.gap(SLOTS, sym=1)
+
     # partial frame whose slot 8 holds a mode word with commit
     scenario.frame(mask=0xF7, slot8=mode_word(1, True))
     scenario.frames(2)
@@ -491,6 +513,11 @@ def realign():
     scenario.symbol(38, early=rotate(scenario))
     scenario.frame(mask=0x04, cut=5)
 
+    # marker at count 7 after seven valid beats, with no frame in the pipeline
+    scenario.symbol(38)
+    scenario.frame(mask=0)
+    scenario.frame(cut=7)
+
     # three frames eight cycles apart
     scenario.symbol(37, short_last=True)
     scenario.symbol(1, short_last=True)
@@ -499,9 +526,9 @@ def realign():
     scenario.tail()
 
     realigns = [(event["count"], event["discarded"]) for _, event in scenario.events("realign")]
-    assert realigns == [(3, True), (1, True), (7, False), (5, True)], realigns
+    assert realigns == [(3, True), (1, True), (7, False), (5, True), (7, True)], realigns
     reasons = scenario.error_reasons()
-    assert reasons == Counter(misaligned_marker=3, partial_frame=1, marker_in_merge=2), reasons
+    assert reasons == Counter(misaligned_marker=4, partial_frame=1, marker_in_merge=2), reasons
     return scenario
 
 
@@ -587,12 +614,19 @@ def merge_update():
         scenario.symbol(1, restart=True)
     scenario.symbol(MERGE_FRAMES, restart=True)
     scenario.symbol(38)
+
+    # symbol 0 of each raw store, written before the symbols that differ from it in one address bit
+    for _ in range(2):
+        scenario.queue(*[raw_packets(symbol, weight_pair(rng)) for symbol in (0, 1, 2, 4, 8)])
+        scenario.queue([mode_word(3, True)])
+        scenario.drain()
+        scenario.symbol(38)
     scenario.tail()
 
     reasons = scenario.error_reasons()
     assert reasons == Counter(marker_in_merge=16), reasons
-    symbols = [details["symbol"] for _, details in scenario.events("merge_done")]
-    assert symbols[-2:] == [13, 0], symbols
+    symbols = [(details["raw_sel"], details["symbol"]) for _, details in scenario.events("merge_done")]
+    assert symbols[-4:] == [(1, 13), (1, 0), (0, 0), (1, 0)], symbols
     assert [details["count"] for _, details in scenario.events("realign")] == [4, 5]
     return scenario
 
@@ -602,12 +636,24 @@ def mixed():
     scenario.requeue = True
     rng = scenario.rng
 
-    # exact columns first, so that merge products land on rounding ties
+    # exact columns first, so that merge products land on rounding ties, and a last column
+    # that takes beam 0 of symbol 0 to exactly 128, far above the weight range
     coupling = coupling_matrix(rng)
     for row in range(ANTENNAS):
         coupling[row][:8] = [(16384 if column == row else 0, 0) for column in range(8)]
-    gains = [(8192, 0)] * 4 + [(0, 8192)] * 4 + gain_vector(rng)[8:]
-    configure(scenario, 3, {0: weight_pair(rng), 1: weight_pair(rng)}, coupling, gains)
+        coupling[row][15] = (-32768, -32768)
+    gains = [(8192, 0)] * 4 + [(0, 8192)] * 4 + gain_vector(rng)[8:15] + [(0, -32768)]
+    first = ([(-2048, -2048)] * ANTENNAS, beam_weights(rng))
+    configure(scenario, 3, {0: first, 1: weight_pair(rng)}, coupling, gains)
+
+    # beam sums exactly half an output step away from two neighbours
+    scenario.symbol(MERGE_FRAMES)
+    weights = scenario.model.banks[scenario.model.bank_sel]
+    for beam in range(2):
+        for part in range(2):
+            for residue in (1024, 3072):
+                scenario.frame(samples=tie_samples(weights, beam, part, residue, beam != part))
+
     for seed in (1, 2, 3):
         if seed > 1:
             scenario.frame(cut=rng.randrange(1, 8))
@@ -697,12 +743,17 @@ RUNS = {
 
 
 def main():
-    names = sys.argv[1:] or list(RUNS)
+    names = sys.argv[1:]
+    folder = CASES
+    if names[:1] == ["--out"]:
+        folder = Path(names[1])
+        names = names[2:]
+    names = names or list(RUNS)
     unknown = [name for name in names if name not in RUNS]
     if unknown:
         sys.exit(f"unknown runs: {' '.join(unknown)}; known: {' '.join(RUNS)}")
     for name in names:
-        RUNS[name]().write()
+        RUNS[name]().write(folder)
 
 
 if __name__ == "__main__":
