@@ -1,0 +1,302 @@
+source [file dirname [info script]]/setup.tcl
+
+set failures 0
+proc figure {name value target ok} {
+  global failures
+  if {$ok} {
+    set verdict pass
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "check: %-34s %-26s %-24s %s" $name $value $target $verdict]
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# flow settings
+figure MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER) M7 [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}]
+figure "first Vt" [lindex $::env(ASAP7_USE_VT) 0] LVT [expr {[lindex $::env(ASAP7_USE_VT) 0] eq "LVT"}]
+figure "DFFHQx4 not used" [expr {[string match *DFFHQx4* $::env(DONT_USE_CELLS)] ? "listed" : "missing"}] listed \
+  [string match *DFFHQx4* $::env(DONT_USE_CELLS)]
+
+# starting utilization, from the floorplan database that enters placement
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(RESULTS_DIR)/2_floorplan.odb
+set block [[$floorplan getChip] getBlock]
+set ::dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area_of $inst]}]
+}
+set core [$block getCoreArea]
+lassign [keepout_box $block] kx0 ky0 kx1 ky1
+set free [expr {[um [$core dx]] * [um [$core dy]] - [um [expr {[$core xMax] - $kx0}]] * [um [expr {[$core yMax] - $ky0}]]}]
+set utilization [expr {100 * $used / $free}]
+figure "starting utilization" [format "%.2f %%" $utilization] "54 +- 1 %" [expr {abs($utilization - 54) <= 1}]
+odb::dbDatabase_destroy $floorplan
+
+read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "check: die %.3f x %.3f um, core %.3f x %.3f um, database %s" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $::env(CHECK_ODB)]
+
+# outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+figure "die aspect" [format %.4f $aspect] "1.5 +- 0.5 %" [expr {abs($aspect - 1.5) <= 0.0075}]
+
+# keep-out
+set keepout [keepout_box $block]
+lassign $keepout kx0 ky0 kx1 ky1
+set width_share [expr {double($kx1 - $kx0) / [$die dx]}]
+set height_share [expr {double($ky1 - $ky0) / [$die dy]}]
+figure "keep-out width share" [format %.4f $width_share] "0.25 to 0.255" [expr {$width_share >= 0.25 && $width_share < 0.255}]
+figure "keep-out height share" [format %.4f $height_share] "0.30 to 0.305" [expr {$height_share >= 0.30 && $height_share < 0.305}]
+figure "keep-out corner" "[um $kx1] [um $ky1]" "die northeast" [expr {$kx1 == [$die xMax] && $ky1 == [$die yMax]}]
+set hard 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+    set hard 1
+  }
+}
+figure "keep-out placement blockage" [expr {$hard ? "hard" : "missing"}] hard $hard
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set missing {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $blocked} {
+    lappend missing $layer
+  }
+}
+figure "keep-out routing blockage" [expr {$missing eq "" ? "M1-M7" : "missing $missing"}] M1-M7 [expr {$missing eq ""}]
+set inside 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+    incr inside
+  }
+}
+figure "rows in keep-out" $inside 0 [expr {$inside == 0}]
+set inside 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+    incr inside
+  }
+}
+figure "cells in keep-out" $inside 0 [expr {$inside == 0}]
+set inside 0
+set high 0
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  foreach box [$wire getGeometry] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      incr high
+    }
+    if {[overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+      incr inside
+    }
+  }
+}
+figure "signal wires in keep-out" $inside 0 [expr {$inside == 0}]
+figure "signal wires above M7" $high 0 [expr {$high == 0}]
+
+# pins by edge, beams below the keep-out
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[string match in_* $name]} {
+    set ok [expr {[$box xMin] == [$die xMin]}]
+  } elseif {[string match out_* $name]} {
+    set ok [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $ky0}]
+  } else {
+    set ok [expr {[$box yMin] == [$die yMin]}]
+  }
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER} || !$ok} {
+    lappend misplaced $name
+  }
+}
+figure "pins off their edge" [llength $misplaced] 0 [expr {[llength $misplaced] == 0}]
+foreach name [lrange $misplaced 0 9] {
+  puts "check:   $name"
+}
+
+# macros: orientation, pin side, flush with the core edge
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      lappend sides west
+    } elseif {[$pin xMax] == [$box xMax]} {
+      lappend sides east
+    } else {
+      lappend sides inner
+    }
+  }
+  set sides [lsort -unique $sides]
+  set facing ok
+  foreach side $sides {
+    if {$side eq "west" && [$box xMin] - [$core xMin] < 4 * $row_height} {
+      set facing "west, at the core edge"
+    } elseif {$side eq "east" && ([$core xMax] - [$box xMax] < 4 * $row_height || \
+      ([$box yMax] > $ky0 && $kx0 - [$box xMax] < 4 * $row_height))} {
+      set facing "east, at the edge or keep-out"
+    } elseif {$side eq "inner"} {
+      set facing "pins away from the edges"
+    }
+  }
+  set gaps {}
+  foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
+    [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]] {
+    if {$gap > 0 && $gap < $row_height} {
+      lappend gaps 0
+    } else {
+      lappend gaps $gap
+    }
+  }
+  set sliver 0
+  foreach gap $gaps {
+    if {$gap > 0 && $gap < 4 * $row_height} {
+      set sliver 1
+    }
+  }
+  figure "$name" "[$inst getOrient] pins $sides" "R0 or MY, pins inward" \
+    [expr {[$inst getOrient] in {R0 MY} && $facing eq "ok" && !$sliver && [$inst isFixed]}]
+}
+
+# power wiring: M1 rails, M8 and M9 straps, via stacks between them, supply pins on M9
+set stray {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set short [expr {min([$box getDX], [$box getDY]) < 2 * $row_height}]
+      set narrow [expr {max([$box getDX], [$box getDY]) <= ($::m9_width + 0.1) * $::dbu}]
+      if {$layer ni {M1 M8 M9} && !([$box getWireShapeType] eq "DRCFILL" && $short && $narrow)} {
+        lappend stray "$net_name $layer"
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          lappend stray "$net_name pin [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+figure "power shapes off M1, M8, M9" [llength $stray] 0 [expr {[llength $stray] == 0}]
+foreach entry [lrange [lsort -unique $stray] 0 9] {
+  puts "check:   $entry"
+}
+
+# scan: every flop a scan flop, eight chains within one flop of each other
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master] || [string match DHL* $master]} {
+    incr flops
+    if {$master ne "SDFHx1_ASAP7_75t_L"} {
+      incr plain
+    }
+  }
+}
+figure "flops not SDFHx1" $plain 0 [expr {$plain == 0}]
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $flops} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      foreach bterm [$net getBTerms] {
+        set end [$bterm getName]
+      }
+      if {$end eq ""} {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match *BUF* [[$inst getMaster] getName]]} {
+            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+              set end [$bterm getName]
+            }
+          }
+        }
+      }
+      break
+    }
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    set length "broken"
+  }
+  lappend lengths $length
+}
+set whole [expr {"broken" ni $lengths}]
+set spread [expr {$whole ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+set total [expr {$whole ? [tcl::mathop::+ {*}$lengths] : 0}]
+figure "scan chains" $lengths "8, within one flop" [expr {$whole && $spread <= 1 && $total == $flops}]
+
+if {$failures} {
+  puts "check: $failures failed"
+} else {
+  puts "check: floorplan and scan targets met"
+}

@@ -1,0 +1,101 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan_swap.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# keep-out: no rows, no cells, no signal routing
+lassign [keepout_box $block] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < $keepout_y0 || [$box xMax] <= $keepout_x0} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set sites [expr {($keepout_x0 - [$box xMin]) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_width
+  }
+}
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+}
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" \
+  [expr {double($keepout_x0) / $dbu}] [expr {double($keepout_y0) / $dbu}] \
+  [expr {double($keepout_x1) / $dbu}] [expr {double($keepout_y1) / $dbu}]]
+
+proc find_macro {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro matches $pattern"
+}
+
+# site grid in x, M4 track grid in y (the macro pins are on M4)
+proc put_macro {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 [[$block getCoreArea] xMin]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set pitch [expr {[lindex $track 1] - [lindex $track 0]}]
+  set x [expr {$x0 + ($x - $x0) / $site_width * $site_width}]
+  set y [expr {[lindex $track 0] + ($y - [lindex $track 0]) / $pitch * $pitch}]
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient -exact
+}
+
+# the rails in a channel and each macro's M4 supply stripes need an M9 strap of each net above them,
+# so channels are widened and macros moved until they hold one
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# configuration stores in the northwest corner, pins east toward the merge engine
+set pin_channel [expr {round(6.0 * $dbu)}]
+set x [$core xMin]
+set west ""
+foreach pattern {*u_raw0* *u_raw1* *u_cinv*} {
+  set inst [find_macro $pattern]
+  set width [[$inst getMaster] getWidth]
+  while {$west ne "" && !([holds_straps $block $west $x $halo] && [holds_straps $block $x [expr {$x + $width}] 0.05])} {
+    incr x $site_width
+  }
+  put_macro $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MY
+  set west [[$inst getBBox] xMax]
+  set x [expr {$west + $pin_channel}]
+}
+
+# weight banks between the merge engine and the keep-out, column _a for beam 0 and _b for beam 1
+# pins face west, toward the merge engine and into the channel between the columns
+set bank_channel [expr {round(10.0 * $dbu)}]
+set x $keepout_x0
+foreach column {b a} {
+  set y [$core yMax]
+  foreach bank {0 1} {
+    set inst [find_macro "*u_weff${bank}_${column}*"]
+    set master [$inst getMaster]
+    put_macro $inst [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight]}] R0
+    set y [[$inst getBBox] yMin]
+  }
+  set east [[$inst getBBox] xMin]
+  set x [expr {$east - $bank_channel}]
+  while {![holds_straps $block $x $east $halo]} {
+    incr x -$site_width
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "floorplan: %-28s %-16s %s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
