@@ -5,8 +5,10 @@ Afognak-BFC design review
 Before any design work the plan was reviewed by engineers who had no part in
 it and who had only the requirements and the plan. They worked concrete cases
 through it by reading and arithmetic and reported the faults R1 to R7 and one
-non-fault, D1. A later reading of the plan gave the cases S1 to S4. Every case
-is resolved in *Afognak-BFC specification* and *Afognak-BFC interface*. The
+non-fault, D1. A later reading of the plan gave the cases S1 to S4. The change
+from two beams to three after the first synthesis was reviewed in the same way
+and gave the cases B1 to B10. Every case is resolved in *Afognak-BFC
+specification* and *Afognak-BFC interface*. The
 bench runs (``test=workload``, ``test=idle``, ``test=one_beam``, ``test=swap``,
 ``test=reset``, ``test=slip``, ``test=realign``, ``test=errors``,
 ``test=merge_update`` and ``test=mixed``) compare every output beat bit-exactly
@@ -30,9 +32,9 @@ with the reference model.
      - high
      - Each frame samples a tag of bank select and beam enables at its
        handover and carries it through the weight read, the macro-side
-       select, the lane enables and the output zero mask. The swap is at the
-       fixed cycle m+320, and the first frame with new weights is specified
-       (frame 35 with regular traffic). The model swaps at the same frame.
+       select, the lane enables and the output zero mask. The swap is at a
+       fixed cycle (m+320 at two beams, m+352 since B4), and the first frame
+       with new weights is specified. The model swaps at the same frame.
      - ``test=swap``, ``test=workload``, bit-exact comparison of every output
        beat
    * - R2
@@ -137,3 +139,89 @@ with the reference model.
        ``rst_n`` pin, so a marker in the first cycle with ``rst_n`` high is
        taken.
      - ``test=reset``
+   * - B1
+     - Type-1 payload words packed as store words can have bit 63 set, which
+       holds the imaginary sign of weight 7 or 15 or a bit of weight 2, 5,
+       10 or 13. With w[b][7] = -0.5j the third payload word was decoded as
+       a mode-word header, so the packet was abandoned with an error and the
+       enables and commit were loaded from weight bits.
+     - high
+     - Packets keep two weights a word with bit 63 clear, and the
+       configuration decoder repacks them into six store words through a
+       48-bit carry register.
+     - a type-1 packet with negative imaginary parts on weights 7 and 15 in
+       ``test=merge_update``
+   * - B2
+     - The interface still described two beams, with eight payload words at
+       word 16s + 8b + n, one beat a frame, a restart window up to m+320, a
+       start-up load of 542 words and a reset rule for one beat.
+     - high
+     - The interface is written for three beams.
+     - the documents, bit-exact comparison of every output beat
+   * - B3
+     - A marker in ``in_q`` in the done cycle restarts the merge while the
+       registered ``done`` is already high. With ``done`` at m+344, a row-8
+       read at the end of that cycle went to the active bank and met step 3
+       of frame 37 on the same macros.
+     - medium
+     - The row-8 read is made only when the swap takes place, that is, in the
+       done cycle without a marker in ``in_q``.
+     - markers in ``in_q`` in m+352 and m+353 in ``test=merge_update``
+   * - B4
+     - The done cycle m+344 was not derived. The two-beam tail of 31 cycles
+       after the last request grows by 4 cycles for the twelve gain products
+       of three beams and by 1 for the row-8 write, so done could not come
+       before m+345.
+     - medium
+     - ``done`` is at m+352, 43 cycles after the last request at m+309. The
+       first frame with new weights is frame 39 with regular traffic, and the
+       ``merge_cycles`` figure is 359.
+     - the documents, bit-exact comparison of every output beat
+   * - B5
+     - Beam 2's weights lie in both macros of a bank, so beam 2 alone keeps
+       the whole weight-macro power. With L = 12 mW, W = 5.3 mW and S = 3 mW
+       as an example, it draws 60.6% of full load.
+     - medium
+     - The one-beam run enables beam 0 alone. The bound is restated for that
+       case, and the ratio for beam 2 alone is given for information.
+     - one-beam run of the power script
+   * - B6
+     - A reset can split the two beats of a frame. With ``rst_n`` low in
+       c0+24 the first beat (c0+25) is given and the second (c0+26) is lost.
+     - medium
+     - The second beat is specified to need ``rst_n`` high from c0 to c0+24,
+       so a frame can lose its second beat alone.
+     - a reset in c0+24 in ``test=reset``
+   * - B7
+     - In m+354 the row-8 data of the new bank are valid together with frame
+       data of the old bank, and the plan did not say where ``extra0`` and
+       ``extra1`` load from.
+     - low
+     - Each row-8 register loads from its own bank's macro outputs, ahead of
+       the bank select.
+     - the documents, bit-exact comparison of every output beat
+   * - B8
+     - A raw weight can be torn across a committing marker, with 16 new bits
+       and 8 old ones, when a packet for the store that has just become
+       selected is still open.
+     - low
+     - Merge visibility is specified per store word, and the model
+       reproduces the torn weight.
+     - a torn weight in ``test=merge_update``
+   * - B9
+     - Internal figures were stale. The macro-side register was given as
+       96 bits instead of 128 plus 16, and the placement had no room for
+       lanes 4 and 5 or the row-8 registers.
+     - low
+     - The specification is updated, with lanes 4 and 5 between the two bank
+       columns.
+     - the documents, bit-exact comparison of every output beat
+   * - B10
+     - The deviations from the requirements (two weights per word in the raw
+       stores, one beam in the second beat) were not recorded, the RTL kept
+       an unverified two-beam branch, and 39,005 + 13,600 was given as about
+       52,000 instead of 52,605.
+     - low
+     - The deviations are recorded with their reasons, the RTL accepts only
+       ``BEAMS`` = 3, and the figure is corrected.
+     - the documents, bit-exact comparison of every output beat

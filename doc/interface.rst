@@ -5,12 +5,13 @@ Afognak-BFC interface
 The block has one input stream on the west edge and one output stream on the
 east edge, both 64 bits wide and qualified by a valid bit, on the single clock
 ``clk``. The input carries antenna samples in slots 0 to 7 of each nine-cycle
-frame and configuration words in slot 8. The output carries one beat with both
-beams for each complete frame. Software sees the mode word and the
-configuration stores, which are written by packets in slot 8 and cannot be
-read back. Cycle numbering, the frame alignment and the internal schedule are
-given in *Afognak-BFC specification*. Here p is the pin cycle of a beat, c0
-the pin cycle of beat 0 of a frame and m the pin cycle of a marker.
+frame and configuration words in slot 8. The output carries two beats for each
+complete frame, the first with beams 0 and 1 and the second with beam 2.
+Software sees the mode word and the configuration stores, which are written by
+packets in slot 8 and cannot be read back. Cycle numbering, the frame alignment
+and the internal schedule are given in *Afognak-BFC specification*. Here p is
+the pin cycle of a beat, c0 the pin cycle of beat 0 of a frame and m the pin
+cycle of a marker.
 
 Ports
 =====
@@ -54,12 +55,12 @@ Ports
      - out
      - 1
      - east
-     - one beat for each computed frame
+     - high for each of the two beats of a computed frame
    * - ``out_sym``
      - out
      - 1
      - east
-     - with ``out_valid``, the beat belongs to a marker frame
+     - with ``out_valid``, the first beat of a marker frame
    * - ``out_data``
      - out
      - 64
@@ -140,11 +141,16 @@ imaginary part.
      - I of antenna 2k+1
      - Q of antenna 2k
      - I of antenna 2k
-   * - ``out_data``
+   * - ``out_data``, first beat
      - Q of beam 1
      - I of beam 1
      - Q of beam 0
      - I of beam 0
+   * - ``out_data``, second beat
+     - 0
+     - 0
+     - Q of beam 2
+     - I of beam 2
 
 Streams
 =======
@@ -155,11 +161,14 @@ Frames follow each other every nine cycles, and a frame whose slot 8 is
 replaced by a marker is followed after eight cycles. A frame is computed when
 all eight of its sample beats are valid.
 
-The output beat of a computed frame appears in cycle c0+25, with ``out_valid``
-high for that one cycle. ``out_sym`` is high with it if the frame began with a
-marker and is low whenever ``out_valid`` is low. ``out_data`` holds its last
-value between beats and is undefined before the first beat after power-up. A
-beam disabled for the frame is output as zero.
+A computed frame gives its first output beat in cycle c0+25 and its second in
+cycle c0+26, with ``out_valid`` high in both, so the latency to the first beat
+is 25 cycles. ``out_sym`` is high with the first beat if the frame began
+with a marker, and it is low with the second beat and whenever ``out_valid`` is
+low. Both beats are sent whatever the beam enables are, and a beam disabled for
+the frame is output as zero. Frames come at least eight cycles apart, so the
+beats of two frames never meet. ``out_data`` holds its last value between beats
+and is undefined before the first beat after power-up.
 
 Configuration packets
 =====================
@@ -181,7 +190,7 @@ clear. Header and payload bits outside the fields below are ignored.
      - payload word n
    * - 1
      - raw weights of one beam and symbol
-     - symbol [59:56] (0 to 13), beam [53:52] (0 to ``BEAMS``-1)
+     - symbol [59:56] (0 to 13), beam [53:52] (0 to 2)
      - 8
      - weight 2n+1 in [55:32], weight 2n in [23:0], each {im, re} of 12 bits
    * - 2
@@ -196,7 +205,7 @@ clear. Header and payload bits outside the fields below are ignored.
      - g[n] in [31:0] as {im[31:16], re[15:0]}
    * - 4
      - mode word
-     - beam enables [``BEAMS``-1:0] (bit b enables beam b), commit [8]
+     - beam enables [2:0] (bit b enables beam b), commit [8]
      - 0
      -
 
@@ -221,9 +230,13 @@ Registers and stores
        that marker's swap. A commit swaps the raw stores at the next marker.
    * - raw stores ``u_raw0``, ``u_raw1``
      - type 1
-     - Payload word n is written to word 16 symbol + 8 beam + n of the store
-       that was not selected by ``raw_sel`` in the header's cycle. The SRAM
-       write takes place in cycle t+1.
+     - The sixteen weights are repacked into six store words in the layout
+       given in *Afognak-BFC specification*, section "Raw stores". Store word
+       a (0 to 5) goes to word 18 symbol + 6 beam + a of the store that was
+       not selected by ``raw_sel`` in the header's cycle. It is written after
+       payload word 1, 2, 3, 5, 6 and 7 for a = 0 to 5, with t the cycle of
+       that payload word, and the SRAM write takes place in cycle t+1. A packet
+       that is cut off or abandoned leaves the store words already written.
    * - coupling store ``u_cinv``
      - type 2
      - Payload word n of row i is written to word 16i + n. The SRAM write takes
@@ -238,10 +251,10 @@ symbol index, ``raw_sel`` and the bank select move at each marker is given in
 
 After power-up and reset the first marker aligns the block. Software then
 sends the sixteen coupling rows, the gains, the 14 symbols of raw weights for
-each beam and a mode word with the beam enables and commit = 1. These are 16
-packets of 17 words, one of 17, 28 of 9 and one mode word, 542 words in all.
-At one word a frame the load takes about 4,900 cycles, well inside one symbol
-of about 39,000 cycles. At the next marker
+each of the three beams and a mode word with the beam enables and commit = 1.
+These are 16 packets of 17 words, one of 17, 42 of 9 and one mode word, 668
+words in all. At one word a frame of nine cycles the load takes about 6,000
+cycles, well inside one symbol of about 39,000 cycles. At the next marker
 the raw stores swap and symbol 0 is merged, and when that merge is done the
 beams turn on with their merged weights. Until then every computed frame
 outputs zero.
@@ -263,7 +276,7 @@ one pulse.
    * - header of type 0, 5, 6 or 7
      - the header
      - no packet starts
-   * - type 1 header with symbol above 13 or beam above ``BEAMS``-1
+   * - type 1 header with symbol above 13 or beam 3
      - the header
      - no packet starts
    * - header while a packet is open
@@ -294,8 +307,10 @@ follow from the internal reset are these.
   cycle p.
 * After reset no beat is taken until a marker, and a marker at the pins in the
   first cycle with ``rst_n`` high is taken and aligns the block.
-* A frame gives its output beat if and only if ``rst_n`` is high in every
-  cycle from c0 to c0+23. Otherwise it is lost without an error.
+* A frame gives its first output beat if and only if ``rst_n`` is high in
+  every cycle from c0 to c0+23, and its second beat if and only if ``rst_n``
+  is high in every cycle from c0 to c0+24. A beat that is not given is lost
+  without an error, so a reset in c0+24 removes the second beat alone.
 * An error event of a beat at the pins in cycle p gives its pulse if and only
   if ``rst_n`` is high in cycles p and p+1.
 * A reset abandons an open packet without an error and a running merge without
@@ -369,16 +384,33 @@ Other cases
    * - type 1 packet across a marker that swaps the stores
      - The target store is fixed at the header and holds for the whole
        packet, even though that store has become the selected one. If the
-       packet's symbol is the one being merged, the merge sees its words by
-       the visibility rule above. Otherwise the order is free.
+       packet's symbol is the one being merged, the merge sees each store
+       word by the visibility rule above, with a store word counting as
+       written by the payload word after which it is written. A weight that
+       lies across two store words (weights 2, 5, 10 and 13) can then be torn,
+       with part of its bits new and the rest old. Otherwise the order is
+       free.
    * - type 1 header after a swap
      - Goes to the newly unselected store, the one that was selected before
        the swap.
-   * - marker in ``in_q`` in cycles m+2 to m+320 of a merge started by a
+   * - marker in ``in_q`` in cycles m+2 to m+352 of a merge started by a
        marker at m
      - The merge restarts for the new symbol with an error and no swap. The
        symbol index, commit and ``en_pending`` act as at any marker, and the
        active bank and enables stay as they were.
+   * - marker in ``in_q`` in cycle m+352, the cycle of the merge's ``done``
+     - The merge restarts with an error. There is no swap and no row-8 read,
+       so the active bank, its row-8 register and the enables stay as they
+       were.
+   * - marker in ``in_q`` in cycle m+353
+     - The swap has taken place at the end of m+352. The marker starts the
+       next merge without an error, and that merge writes the bank that has
+       just become the shadow bank.
+   * - row-8 read after a swap
+     - The read of row 8 of the newly active bank has its access in m+353,
+       and the first frame with the new weights makes its first access to
+       that bank in m+354 or later, so the two never meet. No merge writes
+       the bank while it is active.
    * - marker during a packet
      - The packet goes on with the next valid slot 8. Only the loss of
        ``aligned`` cuts a packet off.

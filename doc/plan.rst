@@ -2,18 +2,18 @@
 Afognak-BFC specification
 =========================
 
-Afognak-BFC forms two uplink beams from the sixteen antennas of a radio
+Afognak-BFC forms three uplink beams from the sixteen antennas of a radio
 sub-panel and corrects them for mutual coupling and receive calibration. It is
 one flat ASAP7 block, ``bfc``, on a single clock ``clk`` at 1105.92 MHz
 (904.2 ps), which is nine cycles for each sample at 122.88 Msps. Samples
 arrive on the west edge in frames of nine cycles. Slots 0 to 7 of a frame carry
 two antennas each, and slot 8 carries one configuration word. For every
-complete frame four MAC lanes apply the effective weights to the sixteen
-samples, and the output stage sends one 64-bit beat with both beams east. At
-each symbol marker the merge engine multiplies the symbol's raw beam weights by
-the 16 x 16 coupling inverse, scales each antenna column by its calibration
-gain and writes the result into the shadow bank, which then becomes the active
-bank.
+complete frame six MAC lanes apply the effective weights to the sixteen
+samples, and the output stage sends two 64-bit beats east, the first with
+beams 0 and 1 and the second with beam 2. At each symbol marker the merge
+engine multiplies the symbol's raw beam weights by the 16 x 16 coupling
+inverse, scales each antenna column by its calibration gain and writes the
+result into the shadow bank, which then becomes the active bank.
 
 Ports, word layouts, configuration packets, error events and the outcome of
 requests that meet are specified in *Afognak-BFC interface*. This document
@@ -40,31 +40,35 @@ Units
        8+k into ``sample_q``
    * - configuration decoder
      - ``bfc_cfg``
-     - packet parser, raw-store and coupling-store write requests, sixteen
+     - packet parser with a 48-bit carry register that repacks raw weights
+       into store words, raw-store and coupling-store write requests, sixteen
        calibration gains in flops, mode word
    * - merge engine
      - ``bfc_merge``
-     - two complex MACs sharing each coupling read, one time-shared real
-       multiplier for the gain, rounding, shadow-bank writes
+     - 1,152-bit raw weight register, three complex MACs sharing each coupling
+       read, one time-shared real multiplier for the gain (13 multipliers in
+       all), rounding, shadow-bank writes
    * - weight path
      - ``bfc_weights``
-     - the four bank macros, read issue, macro-side register (96 bits), write
-       routing to the shadow bank
+     - the four bank macros, read issue, 128-bit macro-side register, two
+       128-bit row-8 registers (``extra0``, ``extra1``), write routing to the
+       shadow bank
    * - MAC lanes
-     - ``bfc_lane``, 2 x ``BEAMS``
+     - ``bfc_lane``, six instances
      - operand registers, two-stage complex multiplier, 32-bit accumulator
    * - output stage
      - ``bfc_output``
-     - half-sum adders, rounding, saturation, zero mask, output registers
+     - half-sum adders, rounding, saturation, zero mask, output registers for
+       two beats a frame
    * - wrappers
      - ``bfc_sram_128x64``, ``bfc_sram_256x64``, ``bfc_sram_256x32``,
        ``bfc_clock_gate``
      - the kit macros with their request registers and clock gates, and
        ``ICGx1_ASAP7_75t_L``
 
-Lane 2b forms beam b over antennas 0 to 7, and lane 2b+1 forms beam b over
-antennas 8 to 15. Each lane takes one antenna and its weight in each of the
-eight steps of a frame.
+Lane 2b forms beam b (0 to 2) over antennas 0 to 7, and lane 2b+1 forms beam b
+over antennas 8 to 15. Each lane takes one antenna and its weight in each of
+the eight steps of a frame.
 
 Cycle numbering
 ===============
@@ -114,9 +118,9 @@ slot 7 itself.
 A marker that arrives while ``aligned`` is set at a count other than 0 realigns
 the counter. Its outcome at each count is listed in *Afognak-BFC interface*,
 section "Requests that meet". A frame whose slot-0 beat was a marker is a
-marker frame, and its output beat carries ``out_sym``. Note that a slip of the
-upstream framing that keeps every beat valid cannot be detected in band. It
-lasts until the next marker.
+marker frame, and its first output beat carries ``out_sym``. Note that a slip
+of the upstream framing that keeps every beat valid cannot be detected in band.
+It lasts until the next marker.
 
 Compute pipeline and latency
 ============================
@@ -142,18 +146,19 @@ weight read is never speculative and a partial frame never clocks a macro.
    * - c0+8
      - handover, tag sampled, weight request for step 0 formed
    * - c0+8+k
-     - weight request for step k (row k of the tagged bank, macros of enabled
-       beams only) loaded into the SRAM request registers at the end of the
-       cycle
+     - weight request for step k (row k of the tagged bank, to the macros
+       that the tag needs) loaded into the SRAM request registers at the end
+       of the cycle
    * - c0+9+k
      - SRAM access
    * - c0+10+k
-     - SRAM data valid and loaded into the macro-side register after the bank
-       select, and antennas k and 8+k read from the compute bank into
+     - SRAM data valid and loaded into the 128-bit macro-side register after
+       the bank select, and antennas k and 8+k read from the compute bank into
        ``sample_q``
    * - c0+11+k
      - ``step_valid`` at the lanes (``step_first`` for k = 0), operand
-       registers load at the end of the cycle
+       registers load at the end of the cycle, lane 5 with 16 bits from the
+       row-8 register of the tagged bank
    * - c0+12+k
      - operand registers hold step k
    * - c0+13+k
@@ -165,27 +170,32 @@ weight read is never speculative and a partial frame never clocks a macro.
    * - c0+22
      - accumulator holds the eight-term sum, half-sum register loads
    * - c0+23
-     - half-sum register holds two 33-bit sums for each beam
+     - half-sum register holds two 33-bit sums for each of the three beams
    * - c0+24
      - rounded and saturated beams (zero for a beam disabled in the tag)
    * - c0+25
-     - output register, ``out_valid`` high
+     - first output beat (beams 0 and 1), ``out_valid`` high
+   * - c0+26
+     - second output beat (beam 2), ``out_valid`` high
 
-The latency from beat 0 at the pins to the output beat is 25 cycles against the
-budget of 30, so 5 cycles are in reserve. The compute bank is read only in
-cycles c0+10 to c0+17. Its earliest overwrite is at the end of cycle c0+17,
-when markers replace slot 8 in two frames running, so no read meets a write.
-Frames can follow each other every 8 cycles (a marker in place of slot 8) or
-every 9, and the lanes accept a new step 0 in the cycle after step 7 of the
-previous frame.
+The latency from beat 0 at the pins to the first output beat is 25 cycles
+against the budget of 30, so 5 cycles are in reserve. The second beat follows
+in the next cycle. The compute bank is read only in cycles c0+10 to c0+17. Its
+earliest overwrite is at the end of cycle c0+17, when markers replace slot 8 in
+two frames running, so no read meets a write. Frames can follow each other
+every 8 cycles (a marker in place of slot 8) or every 9, and the lanes accept a
+new step 0 in the cycle after step 7 of the previous frame. The two beats of
+one frame take two of at least eight cycles, so beats of two frames never meet.
 
 The bank select and the beam enables form the frame's tag
-(``{bank_sel, en_active}``), which is sampled from the values visible in cycle
-c0+8. The tag travels with the frame through the weight read, the macro-side
-select, every lane stage enable and the output zero mask, so every frame uses
-one weight set and one set of enables. A beam disabled in the tag has its
-macro left unclocked, its two lanes' root gates closed and its half of the
-output beat forced to zero.
+(``{bank_sel, en_active[2:0]}``), which is sampled from the values visible in
+cycle c0+8. The tag travels with the frame through the weight read, the
+macro-side select, the row-8 register select, every lane stage enable and the
+output zero mask, so every frame uses one weight set and one set of enables. A
+beam disabled in the tag has its two lanes' root gates closed and its output
+forced to zero. Macro ``_a`` is read for a frame whose tag enables beam 0 or 2
+and macro ``_b`` for one that enables beam 1 or 2, so a macro stays unclocked
+only when both of its beams are disabled.
 
 Arithmetic
 ==========
@@ -245,15 +255,14 @@ Memories
    * - ``u_weff0_a``, ``u_weff0_b``, ``u_weff1_a``, ``u_weff1_b``
      - ``fakeram7_128x64``
      - 16.72 x 21.60
-     - effective-weight banks 0 and 1, ``_a`` beam 0, ``_b`` beam 1
-     - row k (0 to 7) holds the weight of antenna 8+k in [55:32] and of
-       antenna k in [23:0], rows 8 to 127 unused
+     - effective-weight banks 0 and 1, ``_a`` beams 0 and 2, ``_b`` beams 1
+       and 2
+     - rows 0 to 8 as given below, rows 9 to 127 unused
    * - ``u_raw0``, ``u_raw1``
      - ``fakeram_256x64``
      - 16.72 x 42.00
      - raw beam weights, ping-pong per slot of 14 symbols
-     - word 16s + 8b + a (symbol s, beam b) holds weight 2a+1 in [55:32]
-       and weight 2a in [23:0], 224 of 256 words used
+     - word 18s + 6b + a as given below, 252 of 256 words used
    * - ``u_cinv``
      - ``fakeram7_256x32``
      - 8.36 x 42.00
@@ -273,6 +282,71 @@ t+2 only. The kit gives only black-box views of ``fakeram7_128x64`` and
 of each macro type. The model writes on the clock edge when ce_in and we_in are
 high, returns the old contents in the next cycle and returns unknown data after
 a cycle without ce_in.
+
+Effective-weight banks
+----------------------
+
+A frame needs 48 weights, 1,152 bits, and a bank pair gives 128 bits a read,
+so each bank holds a frame's weights in nine rows. In this section w[b][j]
+stands for the effective weight weff[b][j]. Beam 0 takes bits [55:32] and
+[23:0] of rows 0 to 7 of macro ``_a``, and beam 1 the same bits of macro
+``_b``. Beam 2 fills the spare bytes of those rows and row 8. For step k, E_k
+is the 48-bit pair {w[2][8+k], w[2][k]} with w[2][k] in E_k[23:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - row
+     - ``_a`` word
+     - ``_b`` word
+   * - k = 0 to 7
+     - E_k[15:8] in [63:56], w[0][8+k] in [55:32], E_k[7:0] in [31:24],
+       w[0][k] in [23:0]
+     - E_k[31:24] in [63:56], w[1][8+k] in [55:32], E_k[23:16] in [31:24],
+       w[1][k] in [23:0]
+   * - 8
+     - E_3[47:32], E_2[47:32], E_1[47:32], E_0[47:32] from [63:48] down
+     - E_7[47:32], E_6[47:32], E_5[47:32], E_4[47:32] from [63:48] down
+
+A frame reads rows 0 to 7 of its tagged bank, one row a step. Row 8 changes
+only when a merge writes the bank, so it is held in a 128-bit register for each
+bank (``extra0`` for bank 0, ``extra1`` for bank 1) rather than read by every
+frame. The register holds the ``_b`` word of row 8 in [127:64] and the ``_a``
+word in [63:0], and how it is loaded is given under "Swap" below. With a and b
+the words read from ``_a`` and ``_b`` in step k and x the row-8 register of the
+tagged bank, the lanes take these weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - lanes
+     - lane 2b, antenna k
+     - lane 2b+1, antenna 8+k
+   * - 0 and 1 (beam 0)
+     - a[23:0]
+     - a[55:32]
+   * - 2 and 3 (beam 1)
+     - b[23:0]
+     - b[55:32]
+   * - 4 and 5 (beam 2)
+     - {b[31:24], a[63:56], a[31:24]}
+     - {x[16k+15:16k], b[63:56]}
+
+The macro-side register holds a and b after the bank select, and the 16 bits
+of x join them at the weight register of lane 5.
+
+Raw stores
+----------
+
+A raw store holds 18 words for each of its 14 symbols. R_b is the 384-bit
+vector {w[b][15], ..., w[b][0]} of the raw weights of beam b with w[b][0] in
+[23:0]. Word 18s + 6b + a (a = 0 to 5) holds R_b[64a+63:64a] of symbol s.
+Weights 2, 5, 10 and 13 therefore lie across two store words. Type-1 packets
+carry two weights a word, and the configuration decoder repacks them into store
+words through its 48-bit carry register. The write timing is given in
+*Afognak-BFC interface*, section "Registers and stores".
 
 Symbols, merge and bank swap
 ============================
@@ -299,50 +373,63 @@ is 0 and ``commit_pending`` is clear.
 Read order
 ----------
 
-The merge issues 256 read requests, n = 0 to 255. With jo = n >> 4 and
-i = n & 15, request n reads coupling word 16i + j, where j is jo/2 for even jo
-and 8 + (jo-1)/2 for odd jo (columns 0, 8, 1, 9 and so on to 7, 15). It also
-reads raw word 16 symbol + 8 (i & 1) + (i >> 1) from the selected store, so
-the requests i = 2a and 2a+1 bring w[0][2a], w[0][2a+1], w[1][2a] and
-w[1][2a+1]. Each coupling entry is read once and multiplied by the weights of
-both beams.
+The merge issues 274 read requests, n = 0 to 273. Requests 0 to 17 read raw
+words 18 symbol + n of the selected store into the 1,152-bit weight register,
+which then holds {R_2, R_1, R_0}. Requests 18 to 273 read the coupling store.
+With q = n - 18, jo = q >> 4 and i = q & 15, request n reads coupling word
+16i + j, where j is jo/2 for even jo and 8 + (jo-1)/2 for odd jo (columns 0, 8,
+1, 9 and so on to 7, 15). Each coupling entry is read once and multiplied by
+the weights of all three beams.
 
 A request is loaded into the store request registers at the end of every cycle
 after t_m whose slot (as defined under frame alignment) is 0 to 7, until all
-256 are issued. Request n is therefore loaded at the end of cycle
-m + 1 + 9 floor((n+1)/8) + ((n+1) mod 8), and the last one at the end of m+289.
-Configuration writes are requested in slot-8 cycles only and reach their store
-in the following cycle, which is never a merge access cycle, so the two never
-meet on a macro port. The gain g[j] is sampled at the end of the access cycle
-of request (i = 15, j). What a merge read sees of a configuration write is
-given in *Afognak-BFC interface*, section "Requests that meet".
+274 are issued. Request n is therefore loaded at the end of cycle
+m + 1 + 9 floor((n+1)/8) + ((n+1) mod 8). The last raw read is loaded at the
+end of m+21 and the last coupling read at the end of m+309. Configuration
+writes are requested in slot-8 cycles only and reach their store in the
+following cycle, which is never a merge access cycle, so the two never meet on
+a macro port. The gain g[j] is sampled at the end of the access cycle of
+request (i = 15, j). What a merge read sees of a configuration write is given
+in *Afognak-BFC interface*, section "Requests that meet".
 
 When columns k and 8+k are complete, the merge writes row k of both shadow
-macros (``_a`` for beam 0, ``_b`` for beam 1) once, with the word
-{8'b0, weff[b][8+k], 8'b0, weff[b][k]}. The shadow bank is bank
-``~bank_sel``.
+macros once, in the layout given under "Effective-weight banks", and row 8 is
+written after row 7. The shadow bank is bank ``~bank_sel``.
 
 Swap
 ----
 
-The merge's ``done`` is a registered pulse in cycle m+320, and the merge is busy
-in cycles m+2 to m+320. Every shadow-bank row write has its access at or before
-m+320. At the end of cycle m+320 ``bank_sel`` flips and ``en_active`` is loaded
-with ``en_pending``. A marker in ``in_q`` in any cycle from m+2 to m+320
-restarts the merge for its own symbol with an error and no swap.
+The merge's ``done`` is a registered pulse in cycle m+352, 43 cycles after the
+last request, and the merge is busy in cycles m+2 to m+352. Every shadow-bank
+row write has its access at or before m+352. At the end of cycle m+352
+``bank_sel`` flips and ``en_active`` is loaded with ``en_pending``, unless a
+marker is in ``in_q`` in that cycle. A marker in ``in_q`` in any cycle from m+2
+to m+352, the done cycle included, restarts the merge for its own symbol with
+an error and no swap.
 
-A frame uses the new weights and enables if and only if its handover cycle
-c0+8 is m+321 or later. With frames every nine cycles from the marker frame
-(c0 = m + 9n), the first frame with new weights is n = 35, whose handover is
-in cycle m+323. The testbench reports this figure as ``merge_cycles``, an upper
-bound on the merge time, against the limit of 2,048 cycles. Frames 0 to 34 use
-the previous weights and lie inside the 288-sample cyclic prefix.
+When the swap takes place, and only then, a read of row 8 of both macros of the
+bank that becomes active is loaded into their request registers at the end of
+m+352. Its access is in m+353, and at the end of m+354 that bank's own row-8
+register is loaded from that bank's own macro outputs, ahead of the bank
+select. The register does not load through the select because in m+354 the
+other bank's outputs can carry a step of a frame that still uses the previous
+weights. A merge that is restarted in its done cycle makes no row-8 read, so
+the read never goes to a bank that frames are reading.
 
-Frames handed over at or before m+320 make their last weight access in cycle
-c0+16, no later than m+328. The next merge that can swap starts with a marker
-in ``in_q`` in cycle m+321 or later, and its first row write comes about 40
-cycles after that marker, so a bank is never written while a frame still
-reads it.
+A frame uses the new weights and enables if and only if its handover cycle c0+8
+is m+353 or later. Its first weight access is then in m+354 or later, after the
+row-8 access, and its lane 5 needs the row-8 register in c0+11, not before
+m+356. With frames every nine cycles from the marker frame (c0 = m + 9n), the
+first frame with new weights is n = 39, whose handover is in cycle m+359. The
+testbench reports this figure as ``merge_cycles``, an upper bound on the merge
+time, against the limit of 2,048 cycles. Frames 0 to 38 use the previous
+weights and lie inside the 288-sample cyclic prefix.
+
+Frames handed over at or before m+352 make their last weight access in cycle
+c0+16, no later than m+360. The next merge that can swap starts with a marker
+in ``in_q`` in cycle m+353 or later, and its first row write comes at least 60
+cycles after that marker, so a bank is never written while a frame still reads
+it.
 
 After reset ``bank_sel`` and ``en_active`` are 0, so every computed frame
 outputs zero until the first merge after reset has completed with beams
@@ -366,9 +453,19 @@ registers at the end of cycle x+1. The registers cleared are:
 * ``out_valid``, ``out_sym`` and ``out_err``.
 
 Data registers are not reset and keep their contents through a reset. These
-are the sample banks, operand, multiplier and accumulator registers, gains,
-SRAM contents and ``out_data``. A reset abandons a running merge without a swap
-and an open packet without an error.
+are the sample banks, the carry register of the configuration decoder, the raw
+weight register of the merge engine, the row-8 registers, operand, multiplier
+and accumulator registers, gains, SRAM contents and ``out_data``. A reset
+abandons a running merge without a swap and an open packet without an error,
+and the weights of that packet still held in the carry register are not
+written.
+
+A reset between a swap and the load of the row-8 register can leave that
+register stale. This is harmless, because every frame outputs zero after reset
+until the next swap, and that swap reloads the register of the bank that it
+makes active. Because ``out_valid`` of the second beat is loaded one cycle
+after that of the first, a reset with ``rst_n`` low in c0+24 removes the second
+beat of a frame alone.
 
 While ``rst_q`` is high every clock gate that covers a reset register is forced
 open (enable OR ``rst_q``), so the reset reaches gated flops.
@@ -422,16 +519,21 @@ The macros' Liberty view charges 1.345 pJ on each rising and each falling clock
 edge whether or not ce_in is high. At this clock that is
 2 x 1.345 pJ x 1105.92 MHz = 2.97 mW, about 3 mW for each macro and 20.8 mW
 for seven ungated macros. Each macro therefore has its own gate, opened only
-by a request, and the banks are split by beam so that a disabled beam stops its
-macro. At full load one macro of each beam is read in eight cycles of nine,
-which gives about 5.3 mW for the weight macros (W). The raw and coupling
-stores run only during the merge, about 290 cycles in a symbol of about
-39,000, and count as shared power.
+by a request. At full load both macros of the active bank are read in eight
+cycles of nine, which gives about 5.3 mW for the weight macros (W). Macro
+``_a`` is read only for frames that enable beam 0 or 2 and macro ``_b`` only
+for frames that enable beam 1 or 2. The raw and coupling stores run only
+during the merge, about 310 cycles in a symbol of about 39,000, and count as
+shared power together with the row-8 read after each swap.
 
-With lane power L, weight-macro power W and shared power S (input register,
-collector, clock trunk, control, output stage and leakage), the one-beam load
-draws (L/2 + W/2 + S) / (L + W + S) of full load. This stays at or below 60%
-when S is at most a quarter of L + W.
+Let L be the power of the six lanes, W the weight-macro power and S the shared
+power (input register, collector, clock trunk, control, merge engine, output
+stage and leakage). The one-beam load of the requirements is taken as beam 0
+alone, which clocks two of the six lanes and macro ``_a`` only. It draws
+(L/3 + W/2 + S) / (L + W + S) of full load, which stays at or below 60% when
+S is at most 2L/3 + W/4. For information, beam 2 alone clocks both macros and
+draws (L/3 + W + S) / (L + W + S), which stays at or below 60% only when S is
+at most 2L/3 - W.
 
 In the idle run (no valid samples) every lane, bank macro, collector bank and
 stage gate stays closed, and only the clock trunk, control, the input register
@@ -439,12 +541,12 @@ and leakage remain. Idle power must be at most 15% of full load. The seven
 macros leak 0.90 mW together (128.9 uW each in their view), so the full load
 must draw at least 6.0 mW for macro leakage alone to fit.
 
-The three ratios and the gated-flop share are estimated on the first placed
+The two ratios and the gated-flop share are estimated on the first placed
 netlist with activity from the RTL runs, so the gating plan is proved before
 routing. They are measured on the routed netlist with extracted parasitics at
-TT, 0.7 V, 25 C, with activity from the runs ``test=workload``, ``test=idle``
-and ``test=one_beam``. Figures that rest on the macros' abstract, typical-only
-view are estimates.
+TT, 0.7 V, 25 C, with activity from the runs ``test=workload`` (all three beams
+enabled), ``test=idle`` and ``test=one_beam`` (beam 0 alone). Figures that
+rest on the macros' abstract, typical-only view are estimates.
 
 Floorplan
 =========
@@ -501,12 +603,16 @@ keep-out, holds the configuration stores and the merge engine.
 
 A macro's M4 pins lie on its west side at R0 and on its east side at MY. Only
 R0 and MY are used, so the pins stay horizontal. The two bank columns face each
-other across a routing channel that holds the macro-side read registers and the
-write routing, and no macro pin faces the keep-out or the die edge. Macros meet
-the core edge flush, to avoid short rows without taps. The three stores take
-41.8 um of width and the bank columns 33.4 um, each plus channels, out of the
-117.7 um west of the keep-out. The stores are 42.0 um tall and the bank columns
-43.2 um, which leaves about 61 um of height for the south band.
+other across a routing channel that holds the macro-side register, the two
+row-8 registers and the write routing, and no macro pin faces the keep-out or
+the die edge. Lanes 4 and 5 (beam 2) take bytes from both macros of a bank and
+16 bits from a row-8 register, so they are placed between the two bank
+columns, below the channel and between the beam 0 and beam 1 lanes.
+
+Macros meet the core edge flush, to avoid short rows without taps. The three
+stores take 41.8 um of width and the bank columns 33.4 um, each plus channels,
+out of the 117.7 um west of the keep-out. The stores are 42.0 um tall and the
+bank columns 43.2 um, which leaves about 61 um of height for the south band.
 
 Pins
 ----
@@ -599,20 +705,48 @@ loop (adder and clear multiplexer) closes alone in one stage.
 Size and BEAMS
 ==============
 
-The top parameter ``BEAMS`` sets the lanes (2 x ``BEAMS``), the enables and the
-output. At ``BEAMS`` = 2 the block is estimated at about 4,500 flops, 16 lane
-multipliers and 9 merge multipliers, near 30,000 synthesized cells. The first
-synthesis counts the cells, and ``BEAMS`` is set to the value nearest 50,000
-placed cells.
+The top parameter ``BEAMS`` sets the lanes (2 x ``BEAMS``), the enables, the
+weight packing and the output. The first synthesis at ``BEAMS`` = 2 gave 40,269
+cells and 39,005 placed cells before the clock tree (run record
+*BEAMS decision from the first synthesis*). The lanes and the merge engine's
+extra multipliers and weight register at ``BEAMS`` = 3 add an estimated 13,600
+cells, so 39,005 + 13,600 = 52,605, about 52,600 placed cells, which is nearer
+the planned 50,000. ``BEAMS`` is therefore 3, with six lanes, three beams and
+two output beats a frame. The RTL accepts only ``BEAMS`` = 3, and any other
+value stops elaboration. The layouts and schedules for two beams are no longer
+built.
 
-Only ``BEAMS`` = 2 is built, and a static check rejects any other value.
-``BEAMS`` = 3 needs 144 weight bits a cycle where a bank pair gives 128. Nine
-reads a frame give exactly the 1,152 bits that 48 weights need, so
-``BEAMS`` = 3 needs a packed weight path. Its weights would be packed across
-word boundaries in the banks (rows 0 to 8) and in the raw stores (18 words a
-symbol, 252 of 256), read in all nine slots through an aligner, and sent as two
-output beats a frame. That path gets its own review before any RTL is written
-for it.
+Deviations from the requirements
+================================
+
+At six lanes the block serves three beams, as *Afognak-BFC requirements*, item
+4 "Size", allows, and it performs 48 complex MACs every nine cycles for three
+beams by 16 antennas. Three statements of the requirements are written for
+two beams and hold only in part at three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - requirement
+     - at three beams
+     - reason
+   * - item 1 "Function", a 64-bit output stream of two beams per beat
+     - The first beat of a frame carries beams 0 and 1. The second beat
+       carries beam 2 alone, with [63:32] zero.
+     - Three 32-bit beams do not fit one 64-bit beat.
+   * - item 3 "Memories", raw stores with two weights per word
+     - Configuration packets keep two weights a word, but the raw stores hold
+       8/3 weights a word, 18 words a symbol.
+     - A symbol has 48 weights, and 14 symbols at two weights a word would
+       need 14 x 24 = 336 words, which do not fit 256. Packets keep two
+       weights a word so that no payload word can have bit 63 set, which
+       marks a header.
+   * - item 3 "Memories", each bank pair giving one lane slot's four weights
+     - A bank pair gives 128 bits a read, and the six weights of a step
+       (144 bits) take their last 16 bits from a row-8 register.
+     - Six weights do not fit the 128 bits of a pair, and the requirements fix
+       the banks at four macros.
 
 Known risks
 ===========
@@ -623,21 +757,23 @@ Known risks
 
    * - risk
      - plan
-   * - 96-bit weight read and sample fan-out to all lanes
-     - a register at the macros and one in each lane, and the collector
-       selects antennas k and 8+k, so 64 sample bits leave it a cycle
+   * - 144-bit weight path and sample fan-out to six lanes
+     - a 128-bit register at the macros and one in each lane, with the 16
+       row-8 bits joined at the lane register, and the collector selects
+       antennas k and 8+k, so 64 sample bits leave it a cycle
    * - late clock-gate enables near the root
      - enables from registers loaded one cycle early, and each root gate placed
        near its sinks
    * - keep-out pushes the banks away from the lanes
-     - banks directly above the lanes beside the keep-out, with two register
-       stages over the distance
+     - banks directly above the lanes beside the keep-out, the beam 2 lanes
+       below the channel between them, with two register stages over the
+       distance
    * - accumulate-and-clear loop
      - a 32-bit adder and a clear multiplexer alone in their stage
    * - 30-cycle latency
-     - 25 cycles used, 5 in reserve
+     - 25 cycles used to the first beat, 5 in reserve
    * - SRAM clock power and the one-beam ratio
-     - a gate for each macro, banks split by beam, ratios estimated at
-       placement
+     - a gate for each macro, beam 0 alone clocks only macro ``_a``, ratios
+       estimated at placement
    * - SRAM hold of 50 ps at every corner
      - room for up to five hold buffers at each macro input
