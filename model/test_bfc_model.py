@@ -4,8 +4,9 @@ import unittest
 from model.bfc_model import (
     BfcModel, Outputs, UnknownValue, beam_output, coupling_header, coupling_payload, expected_word,
     frame_beats, gain_payload, gains_header, invalid_header, lane_half_sum, merge_column, merge_weights,
-    mode_word, pack_value, pack_weight, raw_header, raw_payload, round_half_even, sample_beat, saturate,
-    stimulus_word, unpack_output, unpack_value, unpack_weight,
+    mode_word, pack_bank_rows, pack_raw_words, pack_value, pack_weight, raw_header, raw_packet, raw_payload,
+    round_half_even, sample_beat, saturate, stimulus_word, unpack_bank_rows, unpack_output, unpack_raw_words,
+    unpack_value, unpack_weight,
 )
 
 MOST_NEGATIVE_WEIGHT = (-2048, -2048)
@@ -54,8 +55,8 @@ def random_samples(rng, scale=20000):
     return [(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(16)]
 
 
-def random_weights(rng, scale=600):
-    return [[(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(16)] for _ in range(2)]
+def random_weights(rng, scale=600, beams=2):
+    return [[(rng.randint(-scale, scale), rng.randint(-scale, scale)) for _ in range(16)] for _ in range(beams)]
 
 
 def random_coupling(rng):
@@ -69,9 +70,8 @@ def random_gains(rng):
 
 def raw_words(weights, symbol):
     words = []
-    for beam in range(2):
-        words.append(raw_header(symbol, beam))
-        words += [raw_payload(weights[beam], m) for m in range(8)]
+    for beam, weights_of_beam in enumerate(weights):
+        words += raw_packet(symbol, beam, weights_of_beam)
     return words
 
 
@@ -85,15 +85,19 @@ def table_words(coupling, gains):
     return words
 
 
-def configured(rng, symbols=1, mode=(mode_word(3, 1),)):
+def configured(rng, symbols=1, mode=None, beams=2):
     """Aligned traffic with every store loaded; the next marker commits them."""
+    samples = random_samples(rng)
+    weights = [random_weights(rng, beams=beams) for _ in range(symbols)]
+    return loaded(samples, weights, random_coupling(rng), random_gains(rng),
+                  mode or (mode_word((1 << beams) - 1, 1),))
+
+
+def loaded(samples, weights, coupling, gains, mode):
     stimulus = Stimulus()
-    stimulus.frame(random_samples(rng), marker=True)
-    weights = [random_weights(rng) for _ in range(symbols)]
-    coupling = random_coupling(rng)
-    gains = random_gains(rng)
-    for symbol in range(symbols):
-        stimulus.config(raw_words(weights[symbol], symbol))
+    stimulus.frame(samples, marker=True)
+    for symbol, weights_of_symbol in enumerate(weights):
+        stimulus.config(raw_words(weights_of_symbol, symbol))
     stimulus.config(table_words(coupling, gains))
     stimulus.config(mode)
     return stimulus, weights, coupling, gains
@@ -111,6 +115,15 @@ def cycles_where(outputs, field):
 def expected_data(weff, samples, enables=3):
     values = [beam_output(weff[beam], samples) if enables >> beam & 1 else (0, 0) for beam in range(2)]
     return pack_value(values[0]) | (pack_value(values[1]) << 32)
+
+
+def expected_beats(weff, samples, enables=7):
+    values = [beam_output(weff[beam], samples) if enables >> beam & 1 else (0, 0) for beam in range(3)]
+    return pack_value(values[0]) | (pack_value(values[1]) << 32), pack_value(values[2])
+
+
+def beats_at(outputs, c0):
+    return outputs[c0 + 25].out_data, outputs[c0 + 26].out_data
 
 
 def events(model, kind):
@@ -499,6 +512,264 @@ class MergeScheduleTest(unittest.TestCase):
         self.assertEqual(outputs[starts[-1] + 25], Outputs(0, 0, 0, data))
         self.assertEqual(outputs[-1], Outputs(0, 0, 0, data))
 
+
+
+class ThreeBeamPackingTest(unittest.TestCase):
+    def test_bank_rows_round_trip(self):
+        rng = random.Random(11)
+        weights = [[(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(16)] for _ in range(3)]
+        weights[2][0] = (-2048, -1)
+        weights[2][8] = (2047, -2048)
+        rows_a, rows_b = pack_bank_rows(weights)
+        self.assertEqual((len(rows_a), len(rows_b)), (9, 9))
+        self.assertEqual(unpack_bank_rows([rows_a, rows_b], 3), weights)
+        self.assertTrue(all(unknown == 0 for _, unknown in rows_a + rows_b))
+
+        # beam 2 bytes and row 8 of step 0
+        e0 = pack_weight(weights[2][8]) << 24 | pack_weight(weights[2][0])
+        self.assertEqual(e0, 0x800_7FF_FFF_800)
+        a0, b0, a8 = rows_a[0][0], rows_b[0][0], rows_a[8][0]
+        self.assertEqual((a0 >> 24 & 0xFF, a0 >> 56, b0 >> 24 & 0xFF, b0 >> 56), (0x00, 0xF8, 0xFF, 0xFF))
+        self.assertEqual(a8 & 0xFFFF, e0 >> 32)
+        self.assertEqual(rows_b[8][0] >> 48, pack_weight(weights[2][15]) >> 8)
+        self.assertEqual(a0 & 0xFFFFFF, pack_weight(weights[0][0]))
+        self.assertEqual(b0 >> 32 & 0xFFFFFF, pack_weight(weights[1][8]))
+
+    def test_unknown_weight_stays_in_its_bits(self):
+        weights = [[(k, -k) for k in range(16)] for _ in range(3)]
+        weights[2][11] = None
+        result = unpack_bank_rows(pack_bank_rows(weights), 3)
+        self.assertEqual(sum(weight is None for beam in result for weight in beam), 1)
+        self.assertIsNone(result[2][11])
+
+    def test_two_beam_rows_keep_spare_bytes_clear(self):
+        weights = [[(-1, -1)] * 16 for _ in range(2)]
+        rows_a, rows_b = pack_bank_rows(weights)
+        self.assertEqual(len(rows_a), 8)
+        self.assertEqual({row for row, _ in rows_a + rows_b}, {0x00FFFFFF_00FFFFFF})
+        self.assertEqual(unpack_bank_rows([rows_a, rows_b], 2), weights)
+
+    def test_raw_words_round_trip(self):
+        rng = random.Random(12)
+        weights = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(16)]
+        words = pack_raw_words(weights)
+        self.assertEqual(len(words), 6)
+        self.assertEqual(unpack_raw_words(words), weights)
+        self.assertEqual(words[0] & 0xFFFFFF, pack_weight(weights[0]))
+        self.assertEqual((words[1] & 0xFF) << 16 | words[0] >> 48, pack_weight(weights[2]))
+        self.assertEqual(words[5] >> 40, pack_weight(weights[15]))
+
+        # weights 2 to 5 have bits in word 1
+        missing = unpack_raw_words([words[0], None] + words[2:])
+        self.assertEqual([k for k, weight in enumerate(missing) if weight is None], [2, 3, 4, 5])
+
+    def test_packet_with_negative_imaginary_parts(self):
+        weights = [(k + 1, k + 2) for k in range(16)]
+        weights[7] = (5, -1)
+        weights[15] = (-2048, -2048)
+        packet = raw_packet(13, 2, weights)
+        self.assertEqual(packet[0], 0x9D20_0000_0000_0000)
+        self.assertTrue(all(word >> 63 == 0 for word in packet[1:]))
+        self.assertEqual(packet[4] >> 32, pack_weight((5, -1)))
+        self.assertEqual(packet[8] >> 32, 0x800800)
+
+        stimulus = Stimulus()
+        stimulus.frame(marker=True)
+        start = stimulus.now
+        stimulus.config(packet)
+        stimulus.idle(2)
+        model, outputs = run(stimulus, beams=3)
+        words = pack_raw_words(weights)
+        self.assertEqual(model.raw[1][18 * 13 + 12:18 * 13 + 18], words)
+        self.assertEqual([words[2] >> 63, words[5] >> 63], [1, 1])
+        writes = [(cycle, d["address"], d["payload"]) for cycle, d in events(model, "write")]
+        self.assertEqual(writes, [(start + 9 * (m + 1) + 9, 18 * 13 + 12 + a, m)
+                                  for a, m in enumerate((1, 2, 3, 5, 6, 7))])
+        self.assertEqual(events(model, "packet_end")[0][1], {"kind": "raw", "words": 6, "reason": "complete"})
+        self.assertEqual(cycles_where(outputs, "out_err"), [])
+
+
+class ThreeBeamConfigurationTest(unittest.TestCase):
+    def test_abandoned_packet_keeps_written_words(self):
+        rng = random.Random(13)
+        first, second, third = random_weights(rng, beams=3)
+        stimulus = Stimulus()
+        stimulus.frame(marker=True)
+        stimulus.config(raw_packet(4, 2, first)[:6] + [raw_header(4, 3)])
+        after_header = stimulus.now
+        stimulus.config(raw_packet(4, 2, second))
+        stimulus.config(raw_packet(4, 2, third)[:3])
+        cut = stimulus.frame(valid=0x7F)
+        stimulus.idle(4)
+        model = BfcModel()
+        outputs = model.run(stimulus.rows[:after_header])
+        base = 18 * 4 + 12
+        self.assertEqual(model.raw[1][base:base + 6], pack_raw_words(first)[:3] + [None] * 3)
+        outputs += model.run(stimulus.rows[after_header:])
+        self.assertEqual(model.raw[1][base:base + 6], pack_raw_words(third)[:1] + pack_raw_words(second)[1:])
+        ends = [(d["words"], d["reason"]) for _, d in events(model, "packet_end")]
+        self.assertEqual(ends, [(3, "header"), (6, "complete"), (1, "cut")])
+        reasons = [d["reasons"] for _, d in events(model, "error")]
+        self.assertEqual(reasons, [["header_in_packet", "beam_range"], ["partial_frame", "packet_cut"]])
+        self.assertEqual(cycles_where(outputs, "out_err")[-1], cut + 10)
+
+    def test_reset_between_beats(self):
+        for low_at, beats in ((23, (0, 0)), (24, (1, 0)), (25, (1, 1))):
+            stimulus = Stimulus()
+            marker = stimulus.frame(marker=True)
+            c0 = stimulus.frame()
+            stimulus.idle(c0 + low_at - stimulus.now)
+            stimulus.reset(1)
+            stimulus.idle(20)
+            model, outputs = run(stimulus, beams=3)
+            self.assertEqual((outputs[c0 + 25].out_valid, outputs[c0 + 26].out_valid), beats, low_at)
+            self.assertEqual(cycles_where(outputs, "out_sym"), [marker + 25])
+            lost = [d["beats"] for _, d in events(model, "lost")]
+            self.assertEqual(lost, {23: [["A", "B"]], 24: [["B"]], 25: []}[low_at])
+
+
+class ThreeBeamMergeTest(unittest.TestCase):
+    def test_first_frame_with_new_weights(self):
+        for enables in (7, 1):
+            rng = random.Random(14)
+            stimulus, weights, coupling, gains = configured(rng, mode=(mode_word(enables, 1),), beams=3)
+            marker = stimulus.frame(random_samples(rng), marker=True)
+            samples = [random_samples(rng) for _ in range(41)]
+            starts = [stimulus.frame(s) for s in samples]
+            stimulus.idle(30)
+            model, outputs = run(stimulus, beams=3)
+            weff = merge_weights(weights[0], coupling, gains)
+            for n, (c0, beat_samples) in enumerate(zip(starts, samples), 1):
+                expected = expected_beats(weff, beat_samples, enables) if n >= 39 else (0, 0)
+                self.assertEqual(beats_at(outputs, c0), expected, n)
+                self.assertEqual((outputs[c0 + 25].out_valid, outputs[c0 + 26].out_valid), (1, 1))
+            beat_a, beat_b = beats_at(outputs, starts[38])
+            self.assertNotEqual(beat_a & 0xFFFFFFFF, 0)
+            self.assertEqual((beat_a >> 32 != 0, beat_b != 0), (enables == 7, enables == 7))
+            self.assertEqual((outputs[marker + 25].out_sym, outputs[marker + 26].out_sym), (1, 0))
+
+            done, swap = events(model, "merge_done")[-1], events(model, "swap")[-1]
+            self.assertEqual((done[0], done[1]["swap_cycle"]), (marker + 352, marker + 352))
+            self.assertEqual(events(model, "row8_load")[-1], (marker + 354, {"bank": swap[1]["bank_sel"]}))
+            handover = [c for c, d in events(model, "handover") if d["new_weights"]][-1]
+            self.assertEqual((handover, starts[38]), (marker + 359, marker + 9 * 39))
+
+    def test_marker_at_end_of_merge(self):
+        for offset in (352, 353):
+            rng = random.Random(15)
+            stimulus, weights, coupling, gains = configured(rng, symbols=2, beams=3)
+            first = stimulus.frame(random_samples(rng), marker=True)
+            for _ in range(38):
+                stimulus.frame(random_samples(rng))
+            stimulus.idle(first + offset - 1 - stimulus.now)
+            second = stimulus.frame(random_samples(rng), marker=True)
+            samples = [random_samples(rng) for _ in range(40)]
+            starts = [stimulus.frame(s) for s in samples]
+            stimulus.idle(30)
+            model, outputs = run(stimulus, beams=3)
+            self.assertEqual(second + 1, first + offset)
+
+            dones = [d["marker_cycle"] for _, d in events(model, "merge_done")]
+            loads = [cycle for cycle, _ in events(model, "row8_load")]
+            errors = [c for c in cycles_where(outputs, "out_err") if c > first]
+            old = merge_weights(weights[0], coupling, gains)
+            new = merge_weights(weights[1], coupling, gains)
+            if offset == 352:
+                self.assertEqual(errors, [second + 3])
+                self.assertEqual(events(model, "merge_restart")[-1][0], second + 1)
+                self.assertNotIn(first, dones)
+                self.assertNotIn(first + 354, loads)
+            else:
+                self.assertEqual(errors, [])
+                self.assertEqual(dones[-2:], [first, second])
+                self.assertIn(first + 354, loads)
+            self.assertEqual(loads[-1], second + 354)
+            self.assertEqual(dones[-1], second)
+            for n, (c0, beat_samples) in enumerate(zip(starts, samples), 1):
+                if n >= 39:
+                    expected = expected_beats(new, beat_samples)
+                elif offset == 353:
+                    expected = expected_beats(old, beat_samples)
+                else:
+                    expected = (0, 0)
+                self.assertEqual(beats_at(outputs, c0), expected, (offset, n))
+
+    def test_row8_register_follows_every_swap(self):
+        rng = random.Random(18)
+        stimulus, weights, coupling, gains = configured(rng, symbols=3, beams=3)
+        markers = []
+        samples = []
+        starts = []
+        for _ in range(3):
+            markers.append(stimulus.frame(random_samples(rng), marker=True))
+            for _ in range(39):
+                samples.append(random_samples(rng))
+                starts.append(stimulus.frame(samples[-1]))
+        stimulus.idle(30)
+        model, outputs = run(stimulus, beams=3)
+        loads = events(model, "row8_load")[-3:]
+        self.assertEqual(loads, [(m + 354, {"bank": bank}) for m, bank in zip(markers, (0, 1, 0))])
+        for symbol in range(3):
+            weff = merge_weights(weights[symbol], coupling, gains)
+            n = 39 * symbol + 38
+            self.assertEqual(starts[n], markers[symbol] + 9 * 39)
+            self.assertEqual(beats_at(outputs, starts[n]), expected_beats(weff, samples[n]))
+        beam2 = [merge_weights(weights[symbol], coupling, gains)[2][8:] for symbol in (0, 2)]
+        self.assertNotEqual(beam2[0], beam2[1])
+
+    def test_merge_extremes(self):
+        extreme = (-32768, -32768)
+        raw = [[MOST_NEGATIVE_WEIGHT] * 16, [(2047, 2047)] * 16,
+               [(-2048, 2047) if i % 2 else (2047, -2048) for i in range(16)]]
+        coupling = [[(16384 if i == j else 0, 0) if j < 8 else extreme for j in range(16)] for i in range(16)]
+        gains = [(32767, 0), (0, 32767), (-32768, 0), (0, -32768)] * 4
+        weff = merge_weights(raw, coupling, gains)
+        for beam in range(3):
+            self.assertEqual({part for weight in weff[beam][:8] for part in weight}, {-2048, 2047})
+        self.assertEqual(weff[2][8:12], [(0, 64), (-64, 0), (0, -64), (64, 0)])
+
+        rng = random.Random(16)
+        stimulus, _, _, _ = loaded(random_samples(rng), [raw], coupling, gains, (mode_word(7, 1),))
+        marker = stimulus.frame(random_samples(rng), marker=True)
+        samples = [[(-32768, 32767) if k % 3 else (32767, -32768) for k in range(16)], [MOST_NEGATIVE_VALUE] * 16]
+        for _ in range(38):
+            stimulus.frame()
+        starts = [stimulus.frame(s) for s in samples]
+        stimulus.idle(30)
+        model, outputs = run(stimulus, beams=3)
+        self.assertEqual(starts[0], marker + 9 * 39)
+        self.assertEqual(model.banks[model.bank_sel], weff)
+        for c0, beat_samples in zip(starts, samples):
+            self.assertEqual(beats_at(outputs, c0), expected_beats(weff, beat_samples))
+        self.assertIn(0x7FFF, [beats_at(outputs, c0)[1] & 0xFFFF for c0 in starts])
+
+    def test_torn_weight_across_committing_marker(self):
+        rng = random.Random(17)
+        old = random_weights(rng, beams=3)
+        new = [(-1000 - k, 900 + k) for k in range(16)]
+        old[0][2] = (300, -300)
+        coupling = random_coupling(rng)
+        gains = random_gains(rng)
+        packet = raw_packet(0, 0, new)
+        stimulus, _, _, _ = loaded(random_samples(rng), [old], coupling, gains, (mode_word(7, 1),) + tuple(packet[:3]))
+        marker = stimulus.frame(random_samples(rng), marker=True, slot8=packet[3])
+        samples = [random_samples(rng) for _ in range(40)]
+        starts = [stimulus.frame(s, slot8=packet[4 + n] if n < 5 else None) for n, s in enumerate(samples)]
+        stimulus.idle(30)
+        model, outputs = run(stimulus, beams=3)
+
+        seen = [unpack_raw_words(pack_raw_words(new)[:1] + pack_raw_words(old[0])[1:])] + old[1:]
+        torn = seen[0][2]
+        self.assertEqual(seen[0][:2], new[:2])
+        self.assertEqual(seen[0][3:], old[0][3:])
+        self.assertEqual(torn, (new[2][0], (old[0][2][1] & ~0xF | new[2][1] & 0xF)))
+        self.assertNotIn(torn, (new[2], old[0][2]))
+        self.assertEqual(model.raw[1][:6], pack_raw_words(new))
+
+        weff = merge_weights(seen, coupling, gains)
+        self.assertEqual(model.banks[model.bank_sel], weff)
+        self.assertEqual(starts[38], marker + 9 * 39)
+        self.assertEqual(beats_at(outputs, starts[38]), expected_beats(weff, samples[38]))
 
 if __name__ == "__main__":
     unittest.main()
