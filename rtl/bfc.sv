@@ -1,5 +1,5 @@
 module bfc #(
-  parameter int BEAMS = 2
+  parameter int BEAMS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,8 +17,8 @@ module bfc #(
 
   localparam int LANES = 2 * BEAMS;
 
-  if (BEAMS != 2) begin : g_beams_check
-    $fatal(1, "bfc: BEAMS = %0d is not supported, the weight path is built for 2", BEAMS);
+  if (BEAMS != 3) begin : g_beams_check
+    $fatal(1, "bfc: BEAMS = %0d is not supported, the weight path is built for 3", BEAMS);
   end
 
   logic                rst_q;
@@ -56,6 +56,9 @@ module bfc #(
   logic [BEAMS-1:0]    sel_load;
   logic                sel_bank;
   logic                bank_sel;
+  logic                swap;
+  logic [2:0]          lane_step;
+  logic                lane_bank;
   logic [48*BEAMS-1:0] weight;
 
   logic [BEAMS-1:0]    lane_on;
@@ -78,7 +81,7 @@ module bfc #(
   logic                merge_raw_rd;
   logic [7:0]          merge_raw_addr;
   logic                merge_wr_en;
-  logic [2:0]          merge_wr_row;
+  logic [3:0]          merge_wr_row;
   logic [63:0]         merge_wr_data0;
   logic [63:0]         merge_wr_data1;
 
@@ -86,6 +89,8 @@ module bfc #(
   logic [1:0]          raw_we;
   logic [7:0]          raw_addr [2];
   logic [63:0]         raw_rdata [2];
+  logic [1:0]          raw_store_q;
+  logic [63:0]         merge_raw_rdata;
   logic                cinv_req;
   logic [7:0]          cinv_addr;
   logic [31:0]         cinv_rdata;
@@ -144,9 +149,12 @@ module bfc #(
     .sel_load       (sel_load),
     .sel_bank       (sel_bank),
     .bank_sel       (bank_sel),
+    .swap           (swap),
     .lane_on        (lane_on),
     .step_valid     (step_valid),
     .step_first     (step_first),
+    .lane_step      (lane_step),
+    .lane_bank      (lane_bank),
     .sum_load       (sum_load),
     .frame_sym      (frame_sym),
     .beam_en        (beam_en),
@@ -228,6 +236,16 @@ module bfc #(
     .rdata   (cinv_rdata)
   );
 
+  // merge read data from the store it read, two cycles after the request
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      raw_store_q <= 2'd0;
+    else
+      raw_store_q <= {raw_store_q[0], raw_sel};
+  end
+
+  assign merge_raw_rdata = raw_store_q[1] ? raw_rdata[1] : raw_rdata[0];
+
   bfc_merge u_merge (
     .clk        (clk),
     .rst        (rst_q),
@@ -237,8 +255,7 @@ module bfc #(
     .symbol     (symbol),
     .raw_sel    (raw_sel),
     .cinv_rdata (cinv_rdata),
-    .raw0_rdata (raw_rdata[0]),
-    .raw1_rdata (raw_rdata[1]),
+    .raw_rdata  (merge_raw_rdata),
     .gains      (gains),
     .cinv_rd    (merge_cinv_rd),
     .cinv_addr  (merge_cinv_addr),
@@ -252,23 +269,24 @@ module bfc #(
     .done       (merge_done)
   );
 
-  bfc_weights #(
-    .BEAMS (BEAMS)
-  ) u_weights (
-    .clk      (clk),
-    .rst      (rst_q),
-    .scan_en  (scan_en),
-    .rd_beams (rd_beams),
-    .rd_bank  (rd_bank),
-    .rd_row   (rd_row),
-    .bank_sel (bank_sel),
-    .wr_en    (merge_wr_en),
-    .wr_row   (merge_wr_row),
-    .wr_data0 (merge_wr_data0),
-    .wr_data1 (merge_wr_data1),
-    .sel_load (sel_load),
-    .sel_bank (sel_bank),
-    .weight   (weight)
+  bfc_weights u_weights (
+    .clk       (clk),
+    .rst       (rst_q),
+    .scan_en   (scan_en),
+    .rd_beams  (rd_beams),
+    .rd_bank   (rd_bank),
+    .rd_row    (rd_row),
+    .bank_sel  (bank_sel),
+    .swap      (swap),
+    .wr_en     (merge_wr_en),
+    .wr_row    (merge_wr_row),
+    .wr_data0  (merge_wr_data0),
+    .wr_data1  (merge_wr_data1),
+    .sel_load  (sel_load),
+    .sel_bank  (sel_bank),
+    .lane_step (lane_step),
+    .lane_bank (lane_bank),
+    .weight    (weight)
   );
 
   // lane 2b takes antennas 0 to 7 of beam b, lane 2b+1 antennas 8 to 15
@@ -287,9 +305,7 @@ module bfc #(
     );
   end
 
-  bfc_output #(
-    .BEAMS (BEAMS)
-  ) u_output (
+  bfc_output u_output (
     .clk       (clk),
     .rst       (rst_q),
     .scan_en   (scan_en),

@@ -3,11 +3,12 @@ module bfc_booth_rows #(
   parameter int MPLIER_WIDTH = 12,
   parameter int WIDTH        = 29
 ) (
-  input  logic [MCAND_WIDTH-1:0]  mcand,
-  input  logic [MPLIER_WIDTH-1:0] mplier,
-  input  logic                    negate,
-  output logic [WIDTH-1:0]        sum_row,
-  output logic [WIDTH-1:0]        carry_row
+  input  logic [MCAND_WIDTH-1:0]    mcand,
+  input  logic [MPLIER_WIDTH/2-1:0] digit_one,
+  input  logic [MPLIER_WIDTH/2-1:0] digit_two,
+  input  logic [MPLIER_WIDTH/2-1:0] digit_neg,
+  output logic [WIDTH-1:0]          sum_row,
+  output logic [WIDTH-1:0]          carry_row
 );
 
   localparam int DIGITS   = MPLIER_WIDTH / 2;
@@ -61,31 +62,20 @@ module bfc_booth_rows #(
 
   logic [WIDTH-1:0] tree [TOTAL_ROWS];
 
-  // booth digits and partial products
-  logic [MPLIER_WIDTH:0] mplier_ext;
-  logic [PP_WIDTH-1:0]   mcand_one;
-  logic [PP_WIDTH-1:0]   mcand_two;
+  // partial products
+  logic [PP_WIDTH-1:0] mcand_one;
+  logic [PP_WIDTH-1:0] mcand_two;
 
-  assign mplier_ext = {mplier, 1'b0};
-  assign mcand_one  = {mcand[MCAND_WIDTH-1], mcand};
-  assign mcand_two  = {mcand, 1'b0};
-
-  logic [DIGITS-1:0] digit_neg;
+  assign mcand_one = {mcand[MCAND_WIDTH-1], mcand};
+  assign mcand_two = {mcand, 1'b0};
 
   for (genvar k = 0; k < DIGITS; k++) begin : g_digit
-    logic [2:0]          triple;
-    logic                one;
-    logic                two;
     logic [PP_WIDTH-1:0] magnitude;
     logic [PP_WIDTH-1:0] product;
 
-    assign triple       = mplier_ext[2*k+2:2*k];
-    assign one          = triple[1] ^ triple[0];
-    assign two          = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
-    assign digit_neg[k] = triple[2] ^ negate;
-    assign magnitude    = ({PP_WIDTH{one}} & mcand_one) | ({PP_WIDTH{two}} & mcand_two);
-    assign product      = magnitude ^ {PP_WIDTH{digit_neg[k]}};
-    assign tree[k]      = WIDTH'({~product[PP_WIDTH-1], product[PP_WIDTH-2:0]}) << (2 * k);
+    assign magnitude = ({PP_WIDTH{digit_one[k]}} & mcand_one) | ({PP_WIDTH{digit_two[k]}} & mcand_two);
+    assign product   = magnitude ^ {PP_WIDTH{digit_neg[k]}};
+    assign tree[k]   = WIDTH'({~product[PP_WIDTH-1], product[PP_WIDTH-2:0]}) << (2 * k);
   end
 
   // negation carries and sign correction

@@ -1,5 +1,5 @@
 module bfc_cfg #(
-  parameter int BEAMS = 2
+  parameter int BEAMS = 3
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -29,17 +29,23 @@ module bfc_cfg #(
   logic        header;
   logic        payload;
   logic [2:0]  kind;
+  logic [3:0]  symbol;
+  logic [1:0]  beam;
   logic        raw_ok;
   logic        header_err;
+  logic [7:0]  raw_base;
   logic        last_word;
+  logic        raw_word;
   logic        gain_wr;
+  logic [47:0] pair;
   logic        parser_clk;
   logic        open_q;
   logic [1:0]  type_q;
   logic [3:0]  word_q;
-  logic [3:0]  index_q;
-  logic        beam_q;
+  logic [7:0]  addr_q;
   logic        target_q;
+  logic        carry_clk;
+  logic [47:0] carry_q;
   logic        gain_data_clk;
   logic [31:0] gain_data_q;
   logic        gain_wr_clk;
@@ -51,13 +57,20 @@ module bfc_cfg #(
     header = cfg_word & beat_data[63];
     payload = cfg_word & ~beat_data[63] & open_q;
     kind = beat_data[62:60];
-    raw_ok = (beat_data[59:56] <= 4'd13) & (beat_data[53:52] <= 2'(BEAMS - 1));
+    symbol = beat_data[59:56];
+    beam = beat_data[53:52];
+    raw_ok = (symbol <= 4'd13) & (beam <= 2'(BEAMS - 1));
     header_err = (kind == 3'd0) | (kind > 3'd4) | ((kind == 3'd1) & ~raw_ok);
     cfg_err = (header & (header_err | open_q)) | (align_lost & open_q);
     last_word = (type_q == RAW) ? (word_q == 4'd7) : (word_q == 4'd15);
     mode_wr = header & (kind == 3'd4);
     mode_beams = beat_data[BEAMS-1:0];
     mode_commit = beat_data[8];
+  end
+
+  // first store word of a beam, 18 words a symbol and 6 a beam
+  always_comb begin
+    raw_base = {symbol, 4'd0} + {3'd0, symbol, 1'b0} + {4'd0, beam, 2'd0} + {5'd0, beam, 1'b0};
   end
 
   // packet parser
@@ -73,18 +86,18 @@ module bfc_cfg #(
       open_q <= 1'b0;
       type_q <= 2'd0;
       word_q <= 4'd0;
-      index_q <= 4'd0;
-      beam_q <= 1'b0;
+      addr_q <= 8'd0;
       target_q <= 1'b0;
     end else if (header) begin
       open_q <= ((kind == 3'd1) & raw_ok) | (kind == 3'd2) | (kind == 3'd3);
       type_q <= kind[1:0];
       word_q <= 4'd0;
-      index_q <= beat_data[59:56];
-      beam_q <= beat_data[52];
+      addr_q <= (kind == 3'd1) ? raw_base : {symbol, 4'd0};
       target_q <= ~raw_sel;
     end else if (payload) begin
       word_q <= word_q + 4'd1;
+      if (raw_wr | cinv_wr)
+        addr_q <= addr_q + 8'd1;
       if (last_word)
         open_q <= 1'b0;
     end else if (align_lost) begin
@@ -92,14 +105,42 @@ module bfc_cfg #(
     end
   end
 
+  // raw weight repacking
+  // eight payload words of two weights fill six store words, written after
+  // payload words 1, 2, 3, 5, 6 and 7 with the rest held in the carry
+  assign pair = {beat_data[55:32], beat_data[23:0]};
+  assign raw_word = payload & (type_q == RAW);
+
+  bfc_clock_gate u_carry_gate (
+    .clk     (clk),
+    .en      (raw_word & (word_q[1:0] != 2'd3)),
+    .test_en (scan_en),
+    .gclk    (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    case (word_q[1:0])
+      2'd0: carry_q <= pair;
+      2'd1: carry_q <= {16'd0, pair[47:16]};
+      default: carry_q <= {32'd0, pair[47:32]};
+    endcase
+  end
+
+  always_comb begin
+    case (word_q[1:0])
+      2'd1: raw_wdata = {pair[15:0], carry_q[47:0]};
+      2'd2: raw_wdata = {pair[31:0], carry_q[31:0]};
+      default: raw_wdata = {pair[47:0], carry_q[15:0]};
+    endcase
+  end
+
   // store writes
   always_comb begin
-    raw_wr = payload & (type_q == RAW);
+    raw_wr = raw_word & (word_q[1:0] != 2'd0);
     raw_target = target_q;
-    raw_addr = {index_q, beam_q, word_q[2:0]};
-    raw_wdata = {8'd0, beat_data[55:32], 8'd0, beat_data[23:0]};
+    raw_addr = addr_q;
     cinv_wr = payload & (type_q == CINV);
-    cinv_addr = {index_q, word_q};
+    cinv_addr = addr_q;
     cinv_wdata = beat_data[31:0];
     gain_wr = payload & (type_q == GAIN);
   end

@@ -1,5 +1,5 @@
 module bfc_ctrl #(
-  parameter int BEAMS = 2
+  parameter int BEAMS = 3
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -28,10 +28,13 @@ module bfc_ctrl #(
   output logic [BEAMS-1:0] sel_load,
   output logic             sel_bank,
   output logic             bank_sel,
+  output logic             swap,
 
   output logic [BEAMS-1:0] lane_on,
   output logic [BEAMS-1:0] step_valid,
   output logic [BEAMS-1:0] step_first,
+  output logic [2:0]       lane_step,
+  output logic             lane_bank,
   output logic             sum_load,
   output logic             frame_sym,
   output logic [BEAMS-1:0] beam_en,
@@ -98,6 +101,8 @@ module bfc_ctrl #(
   logic [BEAMS-1:0] s3_beams_q;
   logic [BEAMS-1:0] s3_first_q;
   logic             s3_sym_q;
+  logic [2:0]       s3_step_q;
+  logic             s3_bank_q;
   logic [3:0]       end_valid_q;
   logic [3:0]       end_sym_q;
   logic [BEAMS-1:0] end_beams_q [4];
@@ -124,6 +129,9 @@ module bfc_ctrl #(
   assign cfg_word = config_q & beat_valid & ~beat_sym;
   assign merge_start = marker;
   assign read_slot = (slot != 4'd8);
+
+  // a marker in the done cycle restarts the merge and cancels the swap
+  assign swap = merge_done & ~marker & ~rst;
 
   always_comb begin
     for (int beat = 0; beat < 8; beat++) begin
@@ -196,8 +204,7 @@ module bfc_ctrl #(
           next_symbol_q <= (next_symbol_q == 4'd13) ? 4'd0 : next_symbol_q + 4'd1;
         end
       end
-      // a marker in the done cycle restarts the merge and cancels the swap
-      if (merge_done & ~marker) begin
+      if (swap) begin
         bank_sel <= ~bank_sel;
         en_active_q <= en_pending_q;
       end
@@ -285,6 +292,8 @@ module bfc_ctrl #(
     s2_bank_q <= s1_bank_q;
     s2_sym_q <= s1_sym_q;
     s3_sym_q <= s2_sym_q;
+    s3_step_q <= s2_step_q;
+    s3_bank_q <= s2_bank_q;
     end_sym_q <= {end_sym_q[2:0], s3_sym_q};
     end_beams_q[0] <= s3_beams_q;
     for (int stage = 1; stage < 4; stage++) begin
@@ -320,6 +329,8 @@ module bfc_ctrl #(
   // lanes and output stage
   assign step_valid = s3_beams_q;
   assign step_first = s3_first_q;
+  assign lane_step = s3_step_q;
+  assign lane_bank = s3_bank_q;
   assign sum_load = end_valid_q[3];
   assign frame_sym = end_sym_q[3];
   assign beam_en = end_beams_q[3];

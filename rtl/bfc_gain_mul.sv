@@ -27,14 +27,29 @@ module bfc_gain_mul (
     .gclk    (stage2_clk)
   );
 
+  // booth digits of the gain
+  logic [16:0] gain_ext;
+  logic [7:0]  digit_one;
+  logic [7:0]  digit_two;
+  logic [7:0]  digit_neg;
+
+  assign gain_ext = {gain, 1'b0};
+
+  for (genvar k = 0; k < 8; k++) begin : g_digit
+    assign digit_one[k] = gain_ext[2*k+1] ^ gain_ext[2*k];
+    assign digit_two[k] = (gain_ext[2*k+2] & ~gain_ext[2*k+1] & ~gain_ext[2*k]) | (~gain_ext[2*k+2] & gain_ext[2*k+1] & gain_ext[2*k]);
+    assign digit_neg[k] = gain_ext[2*k+2] ^ negate;
+  end
+
   // partial products
   logic [49:0] sum_row;
   logic [49:0] carry_row;
 
   bfc_booth_rows #(.MCAND_WIDTH(33), .MPLIER_WIDTH(16), .WIDTH(50)) u_rows (
     .mcand     (sum),
-    .mplier    (gain),
-    .negate    (negate),
+    .digit_one (digit_one),
+    .digit_two (digit_two),
+    .digit_neg (digit_neg),
     .sum_row   (sum_row),
     .carry_row (carry_row)
   );

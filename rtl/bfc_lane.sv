@@ -12,7 +12,6 @@ module bfc_lane (
 );
 
   logic lane_clk;
-  logic operand_clk;
   logic acc_clk;
 
   logic operand_valid;
@@ -27,13 +26,6 @@ module bfc_lane (
     .en      (lane_on | rst),
     .test_en (scan_en),
     .gclk    (lane_clk)
-  );
-
-  bfc_clock_gate u_operand_gate (
-    .clk     (lane_clk),
-    .en      (step_valid | rst),
-    .test_en (scan_en),
-    .gclk    (operand_clk)
   );
 
   bfc_clock_gate u_acc_gate (
@@ -62,31 +54,23 @@ module bfc_lane (
     end
   end
 
-  // operand registers
-  logic [31:0] sample_q;
-  logic [23:0] weight_q;
-
-  always_ff @(posedge operand_clk) begin
-    sample_q <= sample;
-    weight_q <= weight;
-  end
-
-  // complex product
+  // operand registers and complex product
   logic [28:0] prod_re;
   logic [28:0] prod_im;
 
   bfc_cmul u_cmul (
-    .clk       (lane_clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .stage1_en (operand_valid),
-    .stage2_en (mul_valid),
-    .w_re      (weight_q[11:0]),
-    .w_im      (weight_q[23:12]),
-    .x_re      (sample_q[15:0]),
-    .x_im      (sample_q[31:16]),
-    .prod_re   (prod_re),
-    .prod_im   (prod_im)
+    .clk        (lane_clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .operand_en (step_valid),
+    .stage1_en  (operand_valid),
+    .stage2_en  (mul_valid),
+    .w_re       (weight[11:0]),
+    .w_im       (weight[23:12]),
+    .x_re       (sample[15:0]),
+    .x_im       (sample[31:16]),
+    .prod_re    (prod_re),
+    .prod_im    (prod_im)
   );
 
   // accumulate and clear

@@ -7,20 +7,21 @@ module bfc_merge (
   input  logic [3:0]   symbol,
   input  logic         raw_sel,
   input  logic [31:0]  cinv_rdata,
-  input  logic [63:0]  raw0_rdata,
-  input  logic [63:0]  raw1_rdata,
+  input  logic [63:0]  raw_rdata,
   input  logic [511:0] gains,
   output logic         cinv_rd,
   output logic [7:0]   cinv_addr,
   output logic         raw_rd,
   output logic [7:0]   raw_addr,
   output logic         wr_en,
-  output logic [2:0]   wr_row,
+  output logic [3:0]   wr_row,
   output logic [63:0]  wr_data0,
   output logic [63:0]  wr_data1,
   output logic         busy,
   output logic         done
 );
+
+  localparam int BEAMS = 3;
 
   logic merge_clk;
 
@@ -31,9 +32,10 @@ module bfc_merge (
     .gclk    (merge_clk)
   );
 
-  // read sequencer
+  // read sequencer, 18 raw words then 256 coupling words
   logic [8:0] cycle_count;
   logic       issue_active;
+  logic       preload;
   logic [7:0] issue_count;
   logic       request;
   logic [3:0] request_row;
@@ -45,10 +47,16 @@ module bfc_merge (
   assign request_order  = issue_count[7:4];
   assign request_column = {request_order[0], request_order[3:1]};
 
-  assign cinv_rd   = request;
+  // raw word 18 * symbol + n
+  assign raw_rd    = request & preload;
+  assign raw_addr  = {symbol, 4'd0} + {3'd0, symbol, 1'b0} + {3'd0, issue_count[4:0]};
+  assign cinv_rd   = request & ~preload;
   assign cinv_addr = {request_row, request_column};
-  assign raw_rd    = request;
-  assign raw_addr  = {symbol, request_row[0], request_row[3:1]};
+
+  // raw_sel is not read here, because the top selects the raw store
+  logic unused_raw_sel;
+
+  assign unused_raw_sel = raw_sel;
 
   always_ff @(posedge merge_clk) begin
     if (rst) begin
@@ -56,79 +64,77 @@ module bfc_merge (
       done         <= 1'b0;
       cycle_count  <= '0;
       issue_active <= 1'b0;
+      preload      <= 1'b0;
       issue_count  <= '0;
     end else if (start) begin
       busy         <= 1'b1;
       done         <= 1'b0;
       cycle_count  <= '0;
       issue_active <= 1'b1;
+      preload      <= 1'b1;
       issue_count  <= '0;
     end else begin
       busy        <= busy & ~done;
-      done        <= busy & (cycle_count == 9'd317);
+      done        <= busy & (cycle_count == 9'd349);
       cycle_count <= cycle_count + 9'd1;
       if (request) begin
-        issue_count  <= issue_count + 8'd1;
-        issue_active <= issue_count != 8'd255;
+        if (preload) begin
+          preload     <= issue_count != 8'd17;
+          issue_count <= (issue_count == 8'd17) ? 8'd0 : issue_count + 8'd1;
+        end else begin
+          issue_active <= issue_count != 8'd255;
+          issue_count  <= issue_count + 8'd1;
+        end
       end
     end
   end
 
   // read tags down to the operands
-  logic       access_valid;
-  logic       access_gain;
-  logic [3:0] access_row;
-  logic [3:0] access_order;
-  logic       data_even;
-  logic       data_odd;
-  logic [2:0] data_pair;
-  logic [3:0] data_order;
-  logic       pair_valid;
-  logic       pair_second;
-  logic       operand_load;
-  logic       operand_valid;
-  logic       mul_valid;
-  logic       mul_first;
-  logic       mul_last;
-  logic [3:0] mul_order;
-  logic       prod_valid;
-  logic       prod_first;
-  logic       prod_last;
-  logic [3:0] prod_order;
-  logic       sum_done;
+  logic        access_valid;
+  logic        access_raw;
+  logic        access_gain;
+  logic [3:0]  access_row;
+  logic [3:0]  access_order;
+  logic        data_valid;
+  logic        data_raw;
+  logic [15:0] data_pick;
+  logic [3:0]  data_order;
+  logic        operand_valid;
+  logic        mul_valid;
+  logic        prod_valid;
+  logic        prod_first;
+  logic        prod_last;
+  logic        sum_done;
 
   always_ff @(posedge merge_clk) begin
     if (rst | start) begin
       access_valid  <= 1'b0;
+      access_raw    <= 1'b0;
       access_gain   <= 1'b0;
-      data_even     <= 1'b0;
-      data_odd      <= 1'b0;
-      pair_valid    <= 1'b0;
-      pair_second   <= 1'b0;
-      operand_load  <= 1'b0;
+      data_valid    <= 1'b0;
+      data_raw      <= 1'b0;
       operand_valid <= 1'b0;
       mul_valid     <= 1'b0;
       prod_valid    <= 1'b0;
       sum_done      <= 1'b0;
     end else begin
-      access_valid  <= request;
-      access_gain   <= request & (request_row == 4'd15);
-      data_even     <= access_valid & ~access_row[0];
-      data_odd      <= access_valid & access_row[0];
-      pair_valid    <= data_odd;
-      pair_second   <= pair_valid;
-      operand_load  <= data_odd | pair_valid;
-      operand_valid <= operand_load;
+      access_valid  <= cinv_rd;
+      access_raw    <= raw_rd;
+      access_gain   <= cinv_rd & (request_row == 4'd15);
+      data_valid    <= access_valid;
+      data_raw      <= access_raw;
+      operand_valid <= data_valid;
       mul_valid     <= operand_valid;
       prod_valid    <= mul_valid;
       sum_done      <= prod_valid & prod_last;
     end
   end
 
+  // the row travels one-hot from here, to keep the weight select shallow
   always_ff @(posedge merge_clk) begin
     access_row   <= request_row;
     access_order <= request_order;
-    data_pair    <= access_row[3:1];
+    data_pick    <= 16'd1 << access_row;
     data_order   <= access_order;
   end
 
@@ -150,138 +156,89 @@ module bfc_merge (
     gain_q <= gains[32*access_column+:32];
   end
 
-  // read data capture
-  // an even row brings the beam 0 word of the pair and an odd row the beam 1
-  // word, so the pair is complete once the odd read has landed
-  logic        even_clk;
-  logic        odd_clk;
-  logic [47:0] raw_weights;
-  logic [31:0] even_coupling;
-  logic [47:0] even_weights;
-  logic [31:0] odd_coupling;
-  logic [47:0] odd_weights;
-  logic [23:0] beam0_high;
-  logic [2:0]  odd_pair;
-  logic [3:0]  odd_order;
+  // raw weights {R_2, R_1, R_0}, one store word per read, first word lowest
+  logic          weights_clk;
+  logic [1151:0] raw_weights;
+  logic [383:0]  beam_weights [BEAMS];
 
-  assign raw_weights = raw_sel ? {raw1_rdata[55:32], raw1_rdata[23:0]} : {raw0_rdata[55:32], raw0_rdata[23:0]};
-
-  bfc_clock_gate u_even_gate (
+  bfc_clock_gate u_weights_gate (
     .clk     (merge_clk),
-    .en      (data_even | rst),
+    .en      (data_raw | rst),
     .test_en (scan_en),
-    .gclk    (even_clk)
+    .gclk    (weights_clk)
   );
 
-  bfc_clock_gate u_odd_gate (
-    .clk     (merge_clk),
-    .en      (data_odd | rst),
-    .test_en (scan_en),
-    .gclk    (odd_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    even_coupling <= cinv_rdata;
-    even_weights  <= raw_weights;
+  always_ff @(posedge weights_clk) begin
+    raw_weights <= {raw_rdata, raw_weights[1151:64]};
   end
 
-  always_ff @(posedge odd_clk) begin
-    odd_coupling <= cinv_rdata;
-    odd_weights  <= raw_weights;
-    beam0_high   <= even_weights[47:24];
-    odd_pair     <= data_pair;
-    odd_order    <= data_order;
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam_weights
+    assign beam_weights[b] = raw_weights[384*b+:384];
   end
 
-  // mac operands, even row then odd row of the pair
-  logic        operand_clk;
-  logic [31:0] operand_coupling;
-  logic [23:0] operand_beam0;
-  logic [23:0] operand_beam1;
+  // mac operands, the coupling word and w[b][i] of every beam
+  logic [23:0] picked_weight [BEAMS];
   logic        operand_first;
   logic        operand_last;
   logic [3:0]  operand_order;
+  logic        mul_first;
+  logic        mul_last;
+  logic [3:0]  mul_order;
+  logic [3:0]  prod_order;
 
-  bfc_clock_gate u_operand_gate (
-    .clk     (merge_clk),
-    .en      (operand_load | rst),
-    .test_en (scan_en),
-    .gclk    (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    if (pair_second) begin
-      operand_coupling <= odd_coupling;
-      operand_beam0    <= beam0_high;
-      operand_beam1    <= odd_weights[47:24];
-      operand_first    <= 1'b0;
-      operand_last     <= odd_pair == 3'd7;
-    end else begin
-      operand_coupling <= even_coupling;
-      operand_beam0    <= even_weights[23:0];
-      operand_beam1    <= odd_weights[23:0];
-      operand_first    <= odd_pair == 3'd0;
-      operand_last     <= 1'b0;
+  always_comb begin
+    for (int b = 0; b < BEAMS; b++) begin
+      picked_weight[b] = '0;
+      for (int i = 0; i < 16; i++) begin
+        picked_weight[b] = picked_weight[b] | (beam_weights[b][24*i+:24] & {24{data_pick[i]}});
+      end
     end
-    operand_order <= odd_order;
   end
 
   always_ff @(posedge merge_clk) begin
-    mul_first  <= operand_first;
-    mul_last   <= operand_last;
-    mul_order  <= operand_order;
-    prod_first <= mul_first;
-    prod_last  <= mul_last;
-    prod_order <= mul_order;
+    operand_first <= data_pick[0];
+    operand_last  <= data_pick[15];
+    operand_order <= data_order;
+    mul_first     <= operand_first;
+    mul_last      <= operand_last;
+    mul_order     <= operand_order;
+    prod_first    <= mul_first;
+    prod_last     <= mul_last;
+    prod_order    <= mul_order;
   end
 
-  // two complex macs sharing the coupling word
-  logic [28:0] beam0_prod_re;
-  logic [28:0] beam0_prod_im;
-  logic [28:0] beam1_prod_re;
-  logic [28:0] beam1_prod_im;
+  // three complex macs sharing the coupling word, each with its own
+  // operand copy
+  logic [28:0] prod_re [BEAMS];
+  logic [28:0] prod_im [BEAMS];
 
-  bfc_cmul u_beam0_cmul (
-    .clk       (merge_clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .stage1_en (operand_valid),
-    .stage2_en (mul_valid),
-    .w_re      (operand_beam0[11:0]),
-    .w_im      (operand_beam0[23:12]),
-    .x_re      (operand_coupling[15:0]),
-    .x_im      (operand_coupling[31:16]),
-    .prod_re   (beam0_prod_re),
-    .prod_im   (beam0_prod_im)
-  );
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    bfc_cmul u_cmul (
+      .clk        (merge_clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .operand_en (data_valid),
+      .stage1_en  (operand_valid),
+      .stage2_en  (mul_valid),
+      .w_re       (picked_weight[b][11:0]),
+      .w_im       (picked_weight[b][23:12]),
+      .x_re       (cinv_rdata[15:0]),
+      .x_im       (cinv_rdata[31:16]),
+      .prod_re    (prod_re[b]),
+      .prod_im    (prod_im[b])
+    );
+  end
 
-  bfc_cmul u_beam1_cmul (
-    .clk       (merge_clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .stage1_en (operand_valid),
-    .stage2_en (mul_valid),
-    .w_re      (operand_beam1[11:0]),
-    .w_im      (operand_beam1[23:12]),
-    .x_re      (operand_coupling[15:0]),
-    .x_im      (operand_coupling[31:16]),
-    .prod_re   (beam1_prod_re),
-    .prod_im   (beam1_prod_im)
-  );
-
-  // column sums, carry-save
+  // column sums, s = 2 * beam + imaginary
   logic        sum_clk;
-  logic [32:0] term [4];
-  logic [32:0] sum_row [4];
-  logic [32:0] carry_row [4];
-  logic [32:0] next_sum [4];
-  logic [32:0] next_carry [4];
+  logic [32:0] term [2*BEAMS];
+  logic [32:0] column_sum [2*BEAMS];
   logic [3:0]  sum_order;
 
-  assign term[0] = {{4{beam0_prod_re[28]}}, beam0_prod_re};
-  assign term[1] = {{4{beam0_prod_im[28]}}, beam0_prod_im};
-  assign term[2] = {{4{beam1_prod_re[28]}}, beam1_prod_re};
-  assign term[3] = {{4{beam1_prod_im[28]}}, beam1_prod_im};
+  for (genvar b = 0; b < BEAMS; b++) begin : g_term
+    assign term[2*b]   = {{4{prod_re[b][28]}}, prod_re[b]};
+    assign term[2*b+1] = {{4{prod_im[b][28]}}, prod_im[b]};
+  end
 
   bfc_clock_gate u_sum_gate (
     .clk     (merge_clk),
@@ -290,28 +247,17 @@ module bfc_merge (
     .gclk    (sum_clk)
   );
 
-  for (genvar s = 0; s < 4; s++) begin : g_sum
-    bfc_csa #(.WIDTH(33)) u_csa (
-      .a     (sum_row[s]),
-      .b     (carry_row[s]),
-      .c     (term[s]),
-      .sum   (next_sum[s]),
-      .carry (next_carry[s])
-    );
-
-    always_ff @(posedge sum_clk) begin
-      sum_row[s]   <= prod_first ? term[s] : next_sum[s];
-      carry_row[s] <= prod_first ? 33'd0 : next_carry[s];
-    end
-  end
-
   always_ff @(posedge sum_clk) begin
+    for (int s = 0; s < 2 * BEAMS; s++) begin
+      column_sum[s] <= prod_first ? term[s] : column_sum[s] + term[s];
+    end
     sum_order <= prod_order;
   end
 
-  // finished column, resolved and held for the gain products
+  // finished column and its gain, held for the gain products
   logic        hold_clk;
-  logic [32:0] hold_sum [4];
+  logic [32:0] hold_sum [2*BEAMS];
+  logic [31:0] hold_gain;
   logic [3:0]  hold_order;
 
   bfc_clock_gate u_hold_gate (
@@ -322,15 +268,16 @@ module bfc_merge (
   );
 
   always_ff @(posedge hold_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      hold_sum[s] <= sum_row[s] + carry_row[s];
+    for (int s = 0; s < 2 * BEAMS; s++) begin
+      hold_sum[s] <= column_sum[s];
     end
+    hold_gain  <= gain_q;
     hold_order <= sum_order;
   end
 
-  // gain steps, k = {beam, imaginary, second term}
+  // gain steps, step = {beam, imaginary, second term}
   logic       gain_active;
-  logic [2:0] gain_step;
+  logic [3:0] gain_step;
 
   always_ff @(posedge merge_clk) begin
     if (rst | start) begin
@@ -340,8 +287,8 @@ module bfc_merge (
       gain_active <= 1'b1;
       gain_step   <= '0;
     end else if (gain_active) begin
-      gain_active <= gain_step != 3'd7;
-      gain_step   <= gain_step + 3'd1;
+      gain_active <= gain_step != 4'd11;
+      gain_step   <= gain_step + 4'd1;
     end
   end
 
@@ -349,7 +296,7 @@ module bfc_merge (
   logic [32:0] gain_operand_sum;
   logic [15:0] gain_operand_gain;
   logic        gain_operand_negate;
-  logic [2:0]  gain_operand_step;
+  logic [3:0]  gain_operand_step;
   logic [3:0]  gain_operand_order;
 
   bfc_clock_gate u_gain_operand_gate (
@@ -360,8 +307,8 @@ module bfc_merge (
   );
 
   always_ff @(posedge gain_operand_clk) begin
-    gain_operand_sum    <= hold_sum[{gain_step[2], gain_step[0]}];
-    gain_operand_gain   <= (gain_step[1] ^ gain_step[0]) ? gain_q[31:16] : gain_q[15:0];
+    gain_operand_sum    <= hold_sum[{gain_step[3:2], gain_step[0]}];
+    gain_operand_gain   <= (gain_step[1] ^ gain_step[0]) ? hold_gain[31:16] : hold_gain[15:0];
     gain_operand_negate <= ~gain_step[1] & gain_step[0];
     gain_operand_step   <= gain_step;
     gain_operand_order  <= hold_order;
@@ -373,13 +320,16 @@ module bfc_merge (
   logic        gain_prod_first;
   logic        gain_prod_second;
   logic        low_valid;
-  logic [2:0]  gain_mul_step;
+  logic [3:0]  gain_mul_step;
   logic [3:0]  gain_mul_order;
-  logic [2:1]  gain_prod_step;
+  logic [3:1]  gain_prod_step;
   logic [3:0]  gain_prod_order;
   logic [49:0] gain_prod;
-  logic [7:0]  part_load;
-  logic [2:0]  low_part;
+  logic [11:0] part_load;
+  logic [3:0]  low_part;
+  logic        row_write;
+  logic        extra_write;
+  logic [2:0]  write_row;
 
   // part p = {beam, column half, imaginary}
   always_ff @(posedge merge_clk) begin
@@ -390,24 +340,26 @@ module bfc_merge (
       gain_prod_second   <= 1'b0;
       low_valid          <= 1'b0;
       part_load          <= '0;
-      wr_en              <= 1'b0;
+      row_write          <= 1'b0;
+      extra_write        <= 1'b0;
     end else begin
       gain_operand_valid <= gain_active;
       gain_mul_valid     <= gain_operand_valid;
       gain_prod_first    <= gain_mul_valid & ~gain_mul_step[0];
       gain_prod_second   <= gain_mul_valid & gain_mul_step[0];
       low_valid          <= gain_prod_second;
-      for (int p = 0; p < 8; p++) begin
-        part_load[p] <= low_valid & (low_part == 3'(p));
+      for (int p = 0; p < 12; p++) begin
+        part_load[p] <= low_valid & (low_part == 4'(p));
       end
-      wr_en <= part_load[7];
+      row_write   <= part_load[11];
+      extra_write <= row_write & (write_row == 3'd7);
     end
   end
 
   always_ff @(posedge merge_clk) begin
     gain_mul_step   <= gain_operand_step;
     gain_mul_order  <= gain_operand_order;
-    gain_prod_step  <= gain_mul_step[2:1];
+    gain_prod_step  <= gain_mul_step[3:1];
     gain_prod_order <= gain_mul_order;
   end
 
@@ -466,7 +418,7 @@ module bfc_merge (
     low_sum     <= {1'b0, first_prod[27:0]} + {1'b0, gain_prod[27:0]};
     high_first  <= first_prod[49:28];
     high_second <= gain_prod[49:28];
-    low_part    <= {gain_prod_step[2], gain_prod_order[0], gain_prod_step[1]};
+    low_part    <= {gain_prod_step[3:2], gain_prod_order[0], gain_prod_step[1]};
     low_row     <= gain_prod_order[3:1];
   end
 
@@ -477,14 +429,14 @@ module bfc_merge (
 
   // rounding into the row buffer
   logic [11:0] weight_rounded;
-  logic [11:0] row_part [8];
+  logic [11:0] part [12];
 
   bfc_round #(.IN_WIDTH(50), .DROP(28), .OUT_WIDTH(12)) u_round (
     .value   (weight_sum),
     .rounded (weight_rounded)
   );
 
-  for (genvar p = 0; p < 8; p++) begin : g_part
+  for (genvar p = 0; p < 12; p++) begin : g_part
     logic part_clk;
 
     bfc_clock_gate u_part_gate (
@@ -500,15 +452,41 @@ module bfc_merge (
       part_q <= weight_rounded;
     end
 
-    assign row_part[p] = part_q;
+    assign part[p] = part_q;
   end
+
+  // row k words, E_k = {w[2][8+k], w[2][k]}
+  logic [47:0] beam2_pair;
+  logic [63:0] row_word0;
+  logic [63:0] row_word1;
 
   always_ff @(posedge merge_clk) begin
-    wr_row <= weight_sum_row;
+    write_row <= weight_sum_row;
   end
 
-  // shadow bank rows, antenna 8+k high and antenna k low
-  assign wr_data0 = {8'd0, row_part[3], row_part[2], 8'd0, row_part[1], row_part[0]};
-  assign wr_data1 = {8'd0, row_part[7], row_part[6], 8'd0, row_part[5], row_part[4]};
+  assign beam2_pair = {part[11], part[10], part[9], part[8]};
+  assign row_word0  = {beam2_pair[15:8], part[3], part[2], beam2_pair[7:0], part[1], part[0]};
+  assign row_word1  = {beam2_pair[31:24], part[7], part[6], beam2_pair[23:16], part[5], part[4]};
+
+  // row 8 collects E_k[47:32] of rows 0 to 7, row 0 lowest
+  logic         extra_clk;
+  logic [127:0] extra_row;
+
+  bfc_clock_gate u_extra_gate (
+    .clk     (merge_clk),
+    .en      (row_write | rst),
+    .test_en (scan_en),
+    .gclk    (extra_clk)
+  );
+
+  always_ff @(posedge extra_clk) begin
+    extra_row <= {beam2_pair[47:32], extra_row[127:16]};
+  end
+
+  // shadow bank write request
+  assign wr_en    = row_write | extra_write;
+  assign wr_row   = extra_write ? 4'd8 : {1'b0, write_row};
+  assign wr_data0 = extra_write ? extra_row[63:0] : row_word0;
+  assign wr_data1 = extra_write ? extra_row[127:64] : row_word1;
 
 endmodule

@@ -1,51 +1,54 @@
-module bfc_output #(
-  parameter int BEAMS = 2
-) (
-  input  logic                    clk,
-  input  logic                    rst,
-  input  logic                    scan_en,
-  input  logic                    sum_load,
-  input  logic                    frame_sym,
-  input  logic [BEAMS-1:0]        beam_en,
-  input  logic [2*BEAMS*32-1:0]   acc_re,
-  input  logic [2*BEAMS*32-1:0]   acc_im,
-  input  logic                    err_event,
-  output logic                    out_valid,
-  output logic                    out_sym,
-  output logic [32*BEAMS-1:0]     out_data,
-  output logic                    out_err
+module bfc_output (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         sum_load,
+  input  logic         frame_sym,
+  input  logic [2:0]   beam_en,
+  input  logic [191:0] acc_re,
+  input  logic [191:0] acc_im,
+  input  logic         err_event,
+  output logic         out_valid,
+  output logic         out_sym,
+  output logic [63:0]  out_data,
+  output logic         out_err
 );
+
+  localparam int BEAMS = 3;
 
   logic             half_valid;
   logic             half_sym;
   logic [BEAMS-1:0] half_en;
   logic             round_valid;
   logic             round_sym;
+  logic             second_valid;
 
   // frame valid, marker and errors
   always_ff @(posedge clk) begin
     if (rst) begin
-      half_valid  <= 1'b0;
-      half_sym    <= 1'b0;
-      half_en     <= '0;
-      round_valid <= 1'b0;
-      round_sym   <= 1'b0;
-      out_valid   <= 1'b0;
-      out_sym     <= 1'b0;
-      out_err     <= 1'b0;
+      half_valid   <= 1'b0;
+      half_sym     <= 1'b0;
+      half_en      <= '0;
+      round_valid  <= 1'b0;
+      round_sym    <= 1'b0;
+      second_valid <= 1'b0;
+      out_valid    <= 1'b0;
+      out_sym      <= 1'b0;
+      out_err      <= 1'b0;
     end else begin
-      half_valid  <= sum_load;
-      half_sym    <= sum_load & frame_sym;
-      half_en     <= sum_load ? beam_en : '0;
-      round_valid <= half_valid;
-      round_sym   <= half_sym;
-      out_valid   <= round_valid;
-      out_sym     <= round_sym;
-      out_err     <= err_event;
+      half_valid   <= sum_load;
+      half_sym     <= sum_load & frame_sym;
+      half_en      <= sum_load ? beam_en : '0;
+      round_valid  <= half_valid;
+      round_sym    <= half_sym;
+      second_valid <= round_valid;
+      out_valid    <= round_valid | second_valid;
+      out_sym      <= round_sym;
+      out_err      <= err_event;
     end
   end
 
-  logic [32*BEAMS-1:0] round_data;
+  logic [31:0] beam_word [BEAMS];
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
     logic half_clk;
@@ -88,29 +91,29 @@ module bfc_output #(
       .rounded (beam_im)
     );
 
-    logic [31:0] beam_word;
+    logic [31:0] word_q;
 
     always_ff @(posedge round_clk) begin
-      beam_word <= half_en[b] ? {beam_im, beam_re} : 32'd0;
+      word_q <= half_en[b] ? {beam_im, beam_re} : 32'd0;
     end
 
-    assign round_data[32*b+31:32*b] = beam_word;
+    assign beam_word[b] = word_q;
   end
 
-  // output register
+  // output register, beams 0 and 1 first, then beam 2
   // out_data keeps its value through a reset, so this gate stays shut while
   // rst is high and opens only for a beat
   logic output_clk;
 
   bfc_clock_gate u_output_gate (
     .clk     (clk),
-    .en      (round_valid & ~rst),
+    .en      ((round_valid | second_valid) & ~rst),
     .test_en (scan_en),
     .gclk    (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    out_data <= round_data;
+    out_data <= second_valid ? {32'd0, beam_word[2]} : {beam_word[1], beam_word[0]};
   end
 
 endmodule
