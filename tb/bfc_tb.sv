@@ -56,9 +56,10 @@ module bfc_tb;
   int latency_max = 0;
   int latency_min = 0;
   int latency_frames = 0;
-  int first_beat = 0;
-  int last_beat = 0;
-  int beats_seen = 0;
+  int first_frame_beat = 0;
+  int last_frame_beat = 0;
+  int frames_seen = 0;
+  bit valid_before = 0;
   bit measure_broken = 0;
 
   // power window, as times of the rising edges that open the listed cycles
@@ -135,10 +136,12 @@ module bfc_tb;
     bit beat;
     bit marker;
 
+    // a frame gives its first beat only if reset stays high through c0+23
     if (!word[66]) begin
       aligned = 0;
       slot = 0;
-      pending_starts.delete();
+      while (pending_starts.size() != 0 && pending_starts[$] + 23 >= cycle)
+        void'(pending_starts.pop_back());
       return;
     end
     beat = word[65];
@@ -162,15 +165,21 @@ module bfc_tb;
       frame_valid = '0;
   endtask
 
+  // the first beat of a frame follows a cycle without out_valid, the beam 2 beat comes next
   task automatic track_output();
     int latency;
+    bit first;
 
-    if (!out_valid)
+    if (cycle < FIRST_CHECKED_CYCLE)
       return;
-    if (beats_seen == 0)
-      first_beat = cycle;
-    last_beat = cycle;
-    beats_seen++;
+    first = out_valid && !valid_before;
+    valid_before = out_valid;
+    if (!first)
+      return;
+    if (frames_seen == 0)
+      first_frame_beat = cycle;
+    last_frame_beat = cycle;
+    frames_seen++;
     if (pending_starts.size() == 0) begin
       measure_broken = 1;
       return;
@@ -229,12 +238,12 @@ module bfc_tb;
     end
 
     if (test == "workload") begin
-      if (measure_broken || latency_frames == 0 || beats_seen < 2) begin
+      if (measure_broken || latency_frames == 0 || frames_seen < 2) begin
         fail_now("output beats do not pair with complete input frames");
         return;
       end
       $display("latency from %0d to %0d cycles over %0d frames", latency_min, latency_max, latency_frames);
-      $display("FIGURE cycles_per_frame %s", figure_text(last_beat - first_beat, beats_seen - 1));
+      $display("FIGURE cycles_per_frame %s", figure_text(last_frame_beat - first_frame_beat, frames_seen - 1));
       $display("FIGURE latency_cycles %0d", latency_max);
       if (mismatches == 0) begin
         if (!meta.exists("merge_cycles")) begin
