@@ -19,6 +19,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/setup.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rail_stacks.tcl
 PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS = flow/cts_prepare.tcl flow/cts.tcl flow/timing_figures.tcl
+ROUTE_INPUTS = flow/global_route.tcl flow/detail_route.tcl flow/timing_figures.tcl
+FINISH_INPUTS = flow/final.tcl flow/final_report.tcl flow/timing_figures.tcl
 
 define restamp
 	@sha256sum $(2) > $(STAMPS)/$(1).new
@@ -26,7 +29,7 @@ define restamp
 	else echo "$(1) inputs changed"; rm -f $(3); mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi
 endef
 
-.PHONY: inputs synth floorplan place ci-place cts route finish check-floorplan early clean
+.PHONY: inputs synth floorplan place ci-place cts route finish eco views scan-flush check-floorplan early clean
 
 inputs:
 	@mkdir -p $(STAMPS)
@@ -37,6 +40,9 @@ inputs:
 	$(call restamp,synth,$(SYNTH_INPUTS),$(RESULTS)/1_*)
 	$(call restamp,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_*)
 	$(call restamp,place,$(PLACE_INPUTS),$(RESULTS)/3_*)
+	$(call restamp,cts,$(CTS_INPUTS),$(RESULTS)/4_*)
+	$(call restamp,route,$(ROUTE_INPUTS),$(RESULTS)/5_*)
+	$(call restamp,finish,$(FINISH_INPUTS),$(RESULTS)/6_*)
 
 synth floorplan place cts route finish: inputs
 	$(ORFS) $@
@@ -51,8 +57,73 @@ check-floorplan: inputs
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
 	grep -q '^check: floorplan and scan targets met' $(LOGS)/check_floorplan.log
 
+# timing repair on the routed database, written as a variant of its own
+ECO_RESULTS = $(WORK)/results/asap7/bfc/eco
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/timing_figures.tcl
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# hand-off views of the final database
+VIEWS ?= build/views
+
+views: eco
+	@mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bfc.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/bfc.v
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views \
+	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
+	for corner in slow fast; do \
+	  cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/bfc_$$corner.spef; \
+	  $(ORFS) run RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner \
+	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_BUILD = $(WORK)/scan_flush
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+scan-flush:
+	@mkdir -p $(SCAN_BUILD)
+	test -s $(SCAN_NETLIST)
+	python3 tests/scan_flush/wrappers.py --out $(SCAN_BUILD)/cells.v --skip ICGx1_ASAP7_75t_L $(CELL_MODELS)
+	iverilog -g2012 -o $(SCAN_BUILD)/scan_flush.vvp -s bfc_scan_tb tb/bfc_scan_tb.sv $(SCAN_NETLIST) \
+	  $(SCAN_BUILD)/cells.v $(CELL_MODELS) tb/cells/*.v tb/macros/*.v
+	vvp -n $(SCAN_BUILD)/scan_flush.vvp +flops=$$(grep -c '^ *SDFHx1_ASAP7_75t_L ' $(SCAN_NETLIST)) | tee $(SCAN_BUILD)/scan_flush.log
+	grep -q '^SCAN FLUSH PASS' $(SCAN_BUILD)/scan_flush.log
+
 early: place
 	signoff run signoff/bfc.toml --early $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(INPUTS) $(STAMPS)
+
+include tests/tests.mk
+include power/power.mk
+
+.PHONY: ci signoff picture
+
+# the test command of the README: everything CI runs
+ci:
+	tests/ci.sh
+
+# the whole sign-off on a clean rebuild, then the project's own scripts
+signoff: views scan-flush xcheck power
+	signoff run signoff/bfc.toml
+
+PICTURE_STAGE ?= 3_place
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt \
+	  openroad -no_init -exit flow/picture.tcl > build/picture/$(PICTURE_STAGE).log 2>&1
+	PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt PICTURE_PNG=build/picture/$(PICTURE_STAGE).png \
+	  $(PYTHON_EXE) flow/picture.py

@@ -593,19 +593,19 @@ keep-out, holds the configuration stores and the merge engine.
      - side by side in the northwest corner with a pin channel after each,
        pins facing east toward the merge engine
    * - ``u_weff0_a``, ``u_weff1_a``
-     - MY
+     - R0
      - western column of two, between the merge engine and the keep-out,
-       directly above the beam 0 lanes
+       pins facing west toward the logic beside it
    * - ``u_weff0_b``, ``u_weff1_b``
      - R0
-     - eastern column of two, beside the keep-out, directly above the beam 1
-       lanes
+     - eastern column of two, beside the keep-out, pins facing west into the
+       channel between the columns
 
 A macro's M4 pins lie on its west side at R0 and on its east side at MY. Only
-R0 and MY are used, so the pins stay horizontal. The two bank columns face each
-other across a routing channel that holds the macro-side register, the two
-row-8 registers and the write routing, and no macro pin faces the keep-out or
-the die edge. Lanes 4 and 5 (beam 2) take bytes from both macros of a bank and
+R0 and MY are used, so the pins stay horizontal. Both bank columns have their
+pins on the west side, so the eastern column faces the channel between the
+columns and the western column faces the logic west of it, and no macro pin
+faces the keep-out or the die edge. Lanes 4 and 5 (beam 2) take bytes from both macros of a bank and
 16 bits from a row-8 register, so they are placed between the two bank
 columns, below the channel and between the beam 0 and beam 1 lanes.
 

@@ -17,7 +17,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 904.2
+export ABC_CLOCK_PERIOD_IN_PS = 700
 export ADDER_MAP_FILE =
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
@@ -42,5 +42,23 @@ export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
 # clock tree and timing repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts.tcl
+export CTS_SDC_FILE = $(FLOW_SDC)
+
+# scan_en reaches the clock gates ahead of the tree's reference pin, and the stock
+# metrics' report_checks -from never ends there, so the stages report their own figures
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = flow/final.tcl
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -35,3 +35,8 @@ reason = "scan flops are swapped in before placement and the eight chains are st
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/out_valid_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"

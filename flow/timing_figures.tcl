@@ -1,0 +1,62 @@
+# the port budgets' own measure of the clock arrival, which a written SDC no longer sources
+source /opt/signoff/sdc.tcl
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s: %-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f ps" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# latency at the register clock pins as the port budgets count it, midway between early and late
+proc report_clock_figures {stage} {
+  lassign [::clock_arrival::measure clk] name pins means
+
+  # scan_en is held in the functional mode, so it starts no port path
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $inst] 1
+  }
+
+  foreach corner [dict keys $means] {
+    set mean [dict get $means $corner]
+    set low Inf
+    set high -Inf
+    set port_offset 0
+    set worst_port ""
+    dict for {pin corners} $pins {
+      set time [dict get $corners $corner]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+      set instance [get_full_name [$pin instance]]
+      if {[dict exists $port_registers $instance] && abs($time - $mean) > $port_offset} {
+        set port_offset [expr {abs($time - $mean)}]
+        set worst_port $instance
+      }
+    }
+    puts [format "%s: %-4s insertion delay min %.1f mean %.1f max %.1f ps, spread %.1f ps" $stage $corner \
+      [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
+    puts [format "%s: %-4s port registers (%d) at most %.1f ps from the mean, at %s" $stage $corner \
+      [dict size $port_registers] [expr {$port_offset * 1e12}] $worst_port]
+  }
+
+  set slew 0
+  set worst_slew ""
+  dict for {pin corners} $pins {
+    if {[get_property $pin slew_max] > $slew} {
+      set slew [get_property $pin slew_max]
+      set worst_slew [get_full_name $pin]
+    }
+  }
+  puts [format "%s: clock pin slew at most %.1f ps (slowest corner), at %s" $stage $slew $worst_slew]
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+}

@@ -1,0 +1,89 @@
+# Afognak-BFC
+
+Afognak-BFC is the uplink beam combiner of a massive-MIMO radio unit. One
+instance takes the sixteen antenna samples of a sub-panel, two antennas a beat
+in nine-cycle frames, applies beam weights corrected for mutual coupling and
+receive calibration, and sends three beams east in two 64-bit beats a frame.
+At every symbol marker a merge engine multiplies the symbol's raw beam weights
+by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
+bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
+six complex MAC lanes and seven SRAM macros.
+
+![Placed layout: macros dark grey, keep-out hatched, flops coloured by unit](runs/02-three-beam-place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
+[doc/interface.rst](doc/interface.rst), and the review findings with the tests
+that cover them are in [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The block is **not signed off**. RTL, model, bench and the flow through
+placement are complete at full size; clock tree, routing and GDS are not yet
+run on the three-beam netlist, so every layout and timing check of the
+sign-off is open (see [signoff/pending](signoff/pending)). RTL freeze has not
+been declared.
+
+Figures below come from commit `COMMIT` unless a row names another run.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput | 9 cycles a frame | 9 | bench, test=workload |
+| latency, first input beat to first output beat | 30 cycles | 25 | bench, test=workload |
+| merge fills the shadow bank after the marker | 2,048 cycles | 359 (first frame with new weights) | bench, test=workload |
+| bit-exact against the model | every beat | ten runs, 69,630 cycles | signoff bench |
+| coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
+| setup slack at SS, placed, ideal clock | no worse than -45 ps | WNS | runs/02 |
+| synthesized cells / placed cells | about 50,000 placed | SYNTH / PLACED | runs/02 |
+| starting utilization | 54% | UTIL | runs/02 |
+| die | 1.5:1 | DIE | runs/02 |
+| idle power / full load at TT (estimate) | 15% | IDLE | runs/02 |
+| one beam / full load at TT (estimate) | 60% | ONEBEAM | runs/02 |
+| flops behind clock gates | 90% | GATED | runs/02 |
+| SLVT share of cells | 25% | SLVT | runs/02 |
+| hold, routing, DRC, LVS, IR drop | sign-off | not run yet | |
+
+Power figures rest on the typical-only SRAM views and placement parasitics, so
+they are estimates.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; SRAMs and clock gates behind wrappers |
+| tb/ | the self-checking bench, the four-state reset check, own macro and clock-gate models |
+| model/ | bit-exact, cycle-exact Python reference model and its unit tests |
+| tests/ | the vector generator, its generated vectors in tests/cases/, fault patches, CI script |
+| constraints/ | SDC by mode: func (904.2 ps) and shift (10 ns), plus the flow's SDC |
+| flow/ | the make-driven Tcl flow: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
+| power/ | three-workload power ratios and the gated-flop share |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, design review |
+| runs/ | run table and run records with layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (sign-off, and the only
+judge of it), OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
+OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`), Python 3 and GNU make. Nothing else is
+installed; the model and generator use the Python standard library only.
+
+## Commands
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model's unit tests, regenerates the vectors and compares them,
+the four-state reset check in Icarus, `signoff run signoff/bfc.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its own gates (unconstrained endpoints, SDC objects that match nothing,
+illegal macros, unconnected supplies), detailed placement, the floorplan and
+scan target check, and `signoff run --early` on the placed database.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
+`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
+`scan-flush`, `power-estimate`, `power`, `picture`, and `make signoff`, which
+rebuilds everything to GDS and runs the whole sign-off and the project's own
+scripts. Build output goes to build/.
