@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+setup at SS 0.63 V 100 C with 5% OCV and the specification's uncertainty,
+in the func mode unless the record says otherwise. Area is standard-cell area
+without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `01 <01-beams-decision.rst>`_ two beams
+     - fa27708
+     - detailed placement
+     - -58.9
+     - -182.9
+     - not run
+     - not run
+     - not run
+     - 39,005
+     - 5,963
+   * - `02 <02-three-beam-place.rst>`_ three beams
+     - 0ec3b1e
+     - detailed placement
+     - +116.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,782
+     - 8,124
