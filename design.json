@@ -10,6 +10,7 @@
     "rtl/bfc_lane.sv",
     "rtl/bfc_output.sv",
     "rtl/bfc_merge.sv",
+    "rtl/bfc_sram_request.sv",
     "rtl/bfc_sram_128x64.sv",
     "rtl/bfc_sram_256x64.sv",
     "rtl/bfc_sram_256x32.sv",
