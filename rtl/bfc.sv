@@ -253,7 +253,6 @@ module bfc #(
     .start      (merge_start),
     .read_slot  (read_slot),
     .symbol     (symbol),
-    .raw_sel    (raw_sel),
     .cinv_rdata (cinv_rdata),
     .raw_rdata  (merge_raw_rdata),
     .gains      (gains),

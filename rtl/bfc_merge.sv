@@ -5,7 +5,6 @@ module bfc_merge (
   input  logic         start,
   input  logic         read_slot,
   input  logic [3:0]   symbol,
-  input  logic         raw_sel,
   input  logic [31:0]  cinv_rdata,
   input  logic [63:0]  raw_rdata,
   input  logic [511:0] gains,
@@ -52,11 +51,6 @@ module bfc_merge (
   assign raw_addr  = {symbol, 4'd0} + {3'd0, symbol, 1'b0} + {3'd0, issue_count[4:0]};
   assign cinv_rd   = request & ~preload;
   assign cinv_addr = {request_row, request_column};
-
-  // raw_sel is not read here, because the top selects the raw store
-  logic unused_raw_sel;
-
-  assign unused_raw_sel = raw_sel;
 
   always_ff @(posedge merge_clk) begin
     if (rst) begin
