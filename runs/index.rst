@@ -40,3 +40,13 @@ without taps.
      - not run
      - 50,782
      - 8,124
+   * - `03 <03-two-beam-route-trial.rst>`_ two beams
+     - fa27708
+     - global route (detailed route stopped)
+     - -49.8
+     - -135.9
+     - +28.9 slow, +15.0 fast
+     - 0
+     - not run
+     - about 48,000 with 8,737 hold buffers
+     - not recorded

@@ -12,8 +12,9 @@ six complex MAC lanes and seven SRAM macros.
 ![Placed layout: macros dark grey, keep-out hatched, flops coloured by unit](runs/02-three-beam-place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
-[doc/interface.rst](doc/interface.rst), and the review findings with the tests
-that cover them are in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review findings with the tests
+that cover them are in [doc/design_review.rst](doc/design_review.rst), and
+[doc/integration.rst](doc/integration.rst) has the notes for the top level.
 
 ## Status
 
