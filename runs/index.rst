@@ -50,3 +50,23 @@ without taps.
      - not run
      - about 48,000 with 8,737 hold buffers
      - not recorded
+   * - CI gate on 24fd3d1, three beams
+     - 24fd3d1
+     - detailed placement
+     - +125.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,357
+     - 8,078
+   * - `04 <04-three-beam-cts.rst>`_ three beams
+     - 24fd3d1
+     - clock tree (failed in legalization)
+     - not timed
+     - not timed
+     - -134.8 before repair
+     - not run
+     - not run
+     - 50,357 and 14,251 hold buffers
+     - not recorded

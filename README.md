@@ -24,7 +24,7 @@ run on the three-beam netlist, so every layout and timing check of the
 sign-off is open (see [signoff/pending](signoff/pending)). RTL freeze has not
 been declared.
 
-Figures below were measured on commit `684f8d3`, whose RTL is unchanged since `0ec3b1e`; the run records in [runs/](runs/index.rst) give the details.
+Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure); the run records in [runs/](runs/index.rst) give the details.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,14 +34,14 @@ Figures below were measured on commit `684f8d3`, whose RTL is unchanged since `0
 | bit-exact against the model | every beat | ten runs, 69,630 cycles | signoff bench |
 | coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +116.7 ps | runs/02 |
-| synthesized / placed cells | about 50,000 placed | 52,157 / 50,782 | runs/02 |
-| starting utilization, core less keep-out | 54% | 54.01% | runs/02 |
-| die | 1.5:1 | 187.542 x 125.010 um | runs/02 |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +125.4 ps | CI, runs/index |
+| synthesized / placed cells | about 50,000 placed | 51,665 / 50,357 | CI, runs/index |
+| starting utilization, core less keep-out | 54% | 54.03% | CI, runs/index |
+| die | 1.5:1 | 187.164 x 124.740 um | CI, runs/index |
 | idle power / full load at TT (estimate) | 15% | 4.9% (1.29 of 26.09 mW) | runs/02 |
 | one beam / full load at TT (estimate) | 60% | 46.6% | runs/02 |
 | flops behind clock gates | 90% | 98.7% | runs/02 |
-| SLVT share of cells | 25% | 10.1% | runs/02 |
+| SLVT share of cells | 25% | 10.3% | CI, runs/index |
 | hold, routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
@@ -57,16 +57,18 @@ and the flow through placement with its CI gates.
 Open: the clock tree, routing, GDS and the whole sign-off in both modes on the
 three-beam netlist; the scan flush and the routed power measurement on it; RTL
 freeze and the outline fixed with it. The stages after placement exist as a
-first version and have so far run on the two-beam netlist only (setup -208 ps
-and hold -105 ps after the tree before repair, port registers 56.5 ps from the
-mean arrival, global route without overflow).
+first version. On the two-beam netlist they reached global route without
+overflow (run 03). On the three-beam netlist the clock tree stage failed
+(run 04): the root clock gates see the clock about 390 ps before the registers
+that drive their enables (setup -104.8 ps from ``rst_q``), and hold repair on
+scan links between gated branches added 14,251 buffers that did not legalize.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
 
 | mutant | change | why no pin shows it |
 |---|---|---|
-| 20 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes |
+| 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes |
 | 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load |
 | 93 | merge gain stage not cleared by reset or a restarting marker | leftover products end within about 12 cycles and can only reach the shadow bank, which the next merge rewrites in full at least 60 cycles after its marker, and no beam is enabled after reset until such a merge has swapped |
 
