@@ -19,10 +19,10 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench and the flow through
-placement are complete at full size; clock tree, routing and GDS are not yet
-run on the three-beam netlist, so every layout and timing check of the
-sign-off is open (see [signoff/pending](signoff/pending)). RTL freeze has not
-been declared.
+placement are complete at full size. The clock tree stage does not yet pass on
+the three-beam netlist, and routing and GDS have not been run on it, so every
+layout and timing check of the sign-off is open, each with its reason in
+[signoff/pending](signoff/pending). RTL freeze has not been declared.
 
 Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure); the run records in [runs/](runs/index.rst) give the details.
 
