@@ -2,14 +2,13 @@
 Afognak-BFC design review
 =========================
 
-Before any design work the plan was reviewed by engineers who had no part in
-it and who had only the requirements and the plan. They worked concrete cases
-through it by reading and arithmetic and reported the faults R1 to R7 and one
-non-fault, D1. A later reading of the plan gave the cases S1 to S4. The change
-from two beams to three after the first synthesis was reviewed in the same way
-and gave the cases B1 to B10. Every case is resolved in *Afognak-BFC
-specification* and *Afognak-BFC interface*. The
-bench runs (``test=workload``, ``test=idle``, ``test=one_beam``, ``test=swap``,
+Before any design work the plan was reviewed against the requirements alone,
+by working concrete cases through it with reading and arithmetic. That review
+found the faults R1 to R7 and one non-fault, D1. A later reading of the plan
+gave the cases S1 to S4. The change from two beams to three after the first
+synthesis was reviewed in the same way and gave the cases B1 to B10. Every
+case is resolved in *Afognak-BFC specification* and *Afognak-BFC interface*.
+The bench runs (``test=workload``, ``test=idle``, ``test=one_beam``, ``test=swap``,
 ``test=reset``, ``test=slip``, ``test=realign``, ``test=errors``,
 ``test=merge_update`` and ``test=mixed``) compare every output beat bit-exactly
 with the reference model.
