@@ -42,6 +42,7 @@ Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, e
 | one beam / full load at TT (estimate) | 60% | 46.6% | runs/02 |
 | flops behind clock gates | 90% | 98.7% | runs/02 |
 | SLVT share of cells | 25% | 10.3% | CI, runs/index |
+| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, on the placed netlist | make scan-flush on 24fd3d1 |
 | hold, routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
