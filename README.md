@@ -78,6 +78,21 @@ without a running merge, since a real symbol spends under 1% of its cycles in
 the merge and the bench's short symbols about 60%. With merges included, one
 beam read 56.8% on a synthesized three-beam netlist.
 
+## The project's own checks
+
+Each check below was seen to fail on a bad input before it was trusted.
+
+| check | command | bad input that made it fail |
+|---|---|---|
+| four-state reset check (Icarus) | `make xcheck` | out_valid left out of the reset (tests/faults, also a `[[fault]]` of the sign-off) |
+| vector regeneration | `make cases-check` | a generator that no longer took `--out` |
+| floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings |
+| CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
+| scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
+| power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
+| model unit tests | `make model-test` | the first frame with new weights expected one frame early |
+| bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
+
 ## Layout of the repository
 
 | folder | contents |
