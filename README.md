@@ -85,7 +85,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | check | command | bad input that made it fail |
 |---|---|---|
 | four-state reset check (Icarus) | `make xcheck` | out_valid left out of the reset (tests/faults, also a `[[fault]]` of the sign-off) |
-| vector regeneration | `make cases-check` | a generator that no longer took `--out` |
+| vector regeneration | `make cases-check` | a committed meta file with one line added |
 | floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings |
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
