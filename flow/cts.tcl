@@ -1,5 +1,6 @@
 source [file dirname [info script]]/timing_figures.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # srams back on their clock gates
 foreach {inst_name net_name} $::sram_clock_pins {
@@ -11,18 +12,106 @@ set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 estimate_parasitics -placement
 
-# an sram gate and its macro pin add about 150 ps at the slow corner, so each gate moves up the
-# register tree to the buffer output that puts its macro's clock at the registers' mean arrival
+# an ICGx1 alone drives a macro clock pin at 160 ps of slew at the typical corner, so each
+# sram takes its clock through a buffer beside the pin
+foreach {inst_name net_name} $::sram_clock_pins {
+  set box [[[$block findInst $inst_name] findITerm clk] getBBox]
+  insert_buffer -net [get_nets -of_objects [get_pins $inst_name/clk]] -load_pins [get_pins $inst_name/clk] \
+    -buffer_cell BUFx8_ASAP7_75t_L -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clkmacro -net_name clkmacronet
+}
+estimate_parasitics -placement
+
 proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
-set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match fakeram* [[[$pin instance] cell] name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the tree builder gives the hundred ungated registers, spread over the die, a shallow tree whose
+# leaves drive sinks up to 80 um away (200 ps of slew at the slow corner), so on a net with more
+# than 60 ps each group of registers far from its driver gets a buffer of its own beside it
+set clock_nets {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
   }
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set far_distance [expr {25 * $dbu}]
+set cluster_radius [expr {10 * $dbu}]
+set leaf_buffers 0
+foreach net $clock_nets {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+  }
+  if {$slew <= [sta::time_sta_ui 60e-12]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set members {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 2 * $cluster_radius} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set pins [lmap sink $members {get_pins [[[lindex $sink 0] getInst] getName]/CLK}]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+      -location [list $centre_x $centre_y] -buffer_name clkleaf_$leaf_buffers -net_name clkleafnet_$leaf_buffers
+    incr leaf_buffers
+  }
+}
+puts "clock tree: $leaf_buffers leaf buffers beside registers far from their leaf"
+estimate_parasitics -placement
 
 # taps are the buffers of the free-running trunk, ahead of every clock gate
 set taps {}
@@ -36,35 +125,94 @@ while {[llength $nets]} {
     }
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL"} {
-      lappend taps [list [$inst getName] [late_arrival [$inst getName]/Y] $output]
+      lassign [$inst getLocation] x y
+      lappend taps [list [$inst getName] [late_arrival [$inst getName]/Y] $output $x $y]
       lappend nets $output
     }
   }
 }
-foreach {inst_name net_name} $::sram_clock_pins {
-  set gate ""
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate [$iterm getInst]
-    }
-  }
-  set gate_name [$gate getName]
-  set target [expr {[late_arrival $gate_name/CLK] - ([late_arrival $inst_name/clk] - $mean)}]
+
+# with a reach, the tap near the pin whose arrival is within 15 ps of the target, since the wire
+# to a far tap adds its own delay; without one, the latest tap ahead of the target
+proc hang {iterm target taps reach} {
+  lassign [[$iterm getInst] getLocation] x y
   set best ""
   foreach tap $taps {
-    lassign $tap tap_name arrival net
-    if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
-      set best $tap
+    lassign $tap name arrival net tap_x tap_y
+    if {$reach > 0} {
+      set error [expr {abs($arrival - $target)}]
+      if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach && $error <= [sta::time_sta_ui 15e-12] && \
+        ($best eq "" || $error < [lindex $best 0])} {
+        set best [list $error $tap]
+      }
+    } elseif {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1 1])} {
+      set best [list [expr {$target - $arrival}] $tap]
     }
   }
-  if {$best ne ""} {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 2]
-    puts [format "clock tree: %s on %s, %.1f ps before its target" $gate_name [[lindex $best 2] getName] \
-      [expr {$target - [lindex $best 1]}]]
+  if {$best eq ""} {
+    return ""
+  }
+  set tap [lindex $best 1]
+  $iterm disconnect
+  $iterm connect [lindex $tap 2]
+  return [format "%s, %.1f ps from its target" [[lindex $tap 2] getName] [expr {[lindex $tap 1] - $target}]]
+}
+
+lassign [::clock_arrival::measure clk] name latencies means
+set mean [dict get $means slow]
+set mean_ui [sta::time_sta_ui $mean]
+
+# an sram gate and its macro pin add about 150 ps at the slow corner, so each gate moves up the
+# register tree to the buffer output that puts its macro's clock at the registers' mean arrival
+foreach {inst_name net_name} $::sram_clock_pins {
+  set gate [driver_of [$block findNet $net_name]]
+  set gate_name [$gate getName]
+  set target [expr {[late_arrival $gate_name/CLK] - ([late_arrival $inst_name/clk] - $mean_ui)}]
+  puts "clock tree: $gate_name on [hang [$gate findITerm CLK] $target $taps 0]"
+}
+
+# port registers at the mean: a gate or leaf buffer whose branch holds port registers, or an
+# ungated port register, moves to the tap near it that puts them there
+set port_registers [port_registers]
+set groups {}
+dict for {pin corners} $latencies {
+  if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set offset [expr {[dict get $corners slow] - $mean}]
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  set key [$net getName]
+  while {[set driver [driver_of $net]] ne ""} {
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clkleaf_* [$driver getName]]} {
+      set key [$driver getName]
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  dict lappend groups $key [list $pin $offset]
+}
+dict for {key members} $groups {
+  set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  if {abs($offset) < 12e-12} {
+    continue
+  }
+  set gate [$block findInst $key]
+  if {$gate ne "NULL"} {
+    set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+    set hangs [list [list [$gate findITerm $input] [get_pins $key/$input]]]
+  } else {
+    set hangs [lmap member $members {list [[sta::sta_to_db_inst [[lindex $member 0] instance]] findITerm CLK] \
+      [lindex $member 0]}]
+  }
+  foreach entry $hangs {
+    lassign $entry iterm pin
+    set target [expr {[late_arrival $pin] - [sta::time_sta_ui $offset]}]
+    set moved [hang $iterm $target $taps [expr {60 * $dbu}]]
+    puts [format "clock tree: %s, %.1f ps from the mean, %s" [get_full_name $pin] [sta::time_sta_ui $offset] \
+      [expr {$moved eq "" ? "stays, no tap near it" : "now on $moved"}]]
   }
 }
+
 estimate_parasitics -placement
 report_clock_figures "clock tree"
 report_slack "clock tree"
@@ -76,3 +224,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_figures "clock tree repaired"
 report_slack "clock tree repaired"
+report_typical_clock_slew "clock tree repaired"

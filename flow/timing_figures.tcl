@@ -9,22 +9,26 @@ proc report_slack {stage} {
   }
 }
 
-# latency at the register clock pins as the port budgets count it, midway between early and late
-proc report_clock_figures {stage} {
-  lassign [::clock_arrival::measure clk] name pins means
-
-  # scan_en is held in the functional mode, so it starts no port path
+# registers on port paths; scan_en is held in the functional mode, so it starts none
+proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ne "scan_en"} {
       lappend inputs $port
     }
   }
-  set port_registers {}
+  set registers {}
   foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
     [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-    dict set port_registers [get_full_name $inst] 1
+    dict set registers [get_full_name $inst] 1
   }
+  return $registers
+}
+
+# latency at the register clock pins as the port budgets count it, midway between early and late
+proc report_clock_figures {stage} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set port_registers [port_registers]
 
   foreach corner [dict keys $means] {
     set mean [dict get $means $corner]
@@ -59,4 +63,48 @@ proc report_clock_figures {stage} {
   puts [format "%s: clock pin slew at most %.1f ps (slowest corner), at %s" $stage $slew $worst_slew]
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
+}
+
+# the clock-pin slew limit applies at the typical corner, which the flow does not load: a session
+# of its own reads this database at that corner, with the given spef or placement parasitics
+proc report_typical_clock_slew {stage {spef ""}} {
+  set base $::env(OBJECTS_DIR)/typical_slew
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script [subst -nocommands {
+    foreach file [concat \$::env(TC_NLDM_LIB_FILES) \$::env(ADDITIONAL_LIBS)] {
+      read_liberty \$file
+    }
+    read_db $base.odb
+    set ::clock_tree_built 1
+    source \$::env(CTS_SDC_FILE)
+    if {"$spef" ne ""} {
+      read_spef $spef
+    } else {
+      source \$::env(PLATFORM_DIR)/setRC.tcl
+      set_wire_rc -clock -layer M5
+      estimate_parasitics -placement
+    }
+    foreach kind {registers macros} {
+      set slew 0
+      set worst ""
+      foreach pin [all_registers -edge_triggered -clock_pins] {
+        set macro [string match fakeram* [[[\$pin instance] cell] name]]
+        if {\$macro == (\$kind eq "macros") && [get_property \$pin slew_max] > \$slew} {
+          set slew [get_property \$pin slew_max]
+          set worst [get_full_name \$pin]
+        }
+      }
+      puts [format "typical: %s %.1f %s" \$kind \$slew \$worst]
+    }
+  }]
+  close $script
+  set output [exec openroad -no_init -no_splash -exit -threads 1 $base.tcl 2>@1]
+  foreach kind {registers macros} {
+    if {![regexp -line "^typical: $kind (\\S+) (\\S+)\$" $output -> slew worst]} {
+      error "typical corner session gave no clock slew at the $kind:\n[string range $output end-2000 end]"
+    }
+    puts [format "%s: clock pin slew at the %s at most %.1f ps at the typical corner, at %s" $stage $kind $slew $worst]
+  }
+  file delete $base.odb $base.tcl
 }
