@@ -70,3 +70,13 @@ without taps.
      - not run
      - 50,357 and 14,251 hold buffers
      - not recorded
+   * - `05 <05-three-beam-cts-v2.rst>`_ three beams
+     - 24fd3d1
+     - clock tree, repaired
+     - +1.6
+     - not recorded
+     - +22.9 slow, +11.3 fast
+     - not run
+     - not run
+     - 61,322 after the tree (5,525 hold buffers)
+     - not recorded

@@ -19,10 +19,11 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench and the flow through
-placement are complete at full size. The clock tree stage does not yet pass on
-the three-beam netlist, and routing and GDS have not been run on it, so every
-layout and timing check of the sign-off is open, each with its reason in
-[signoff/pending](signoff/pending). RTL freeze has not been declared.
+placement are complete at full size. The clock tree stage passes on the
+three-beam netlist with setup and hold met at both corners, but routing and
+GDS have not been run on it, so every layout and timing check of the sign-off
+is open, each with its reason in [signoff/pending](signoff/pending). RTL
+freeze has not been declared.
 
 Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure); the run records in [runs/](runs/index.rst) give the details.
 
@@ -43,7 +44,10 @@ Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, e
 | flops behind clock gates | 90% | 98.7% | runs/02 |
 | SLVT share of cells | 25% | 10.3% | CI, runs/index |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, on the placed netlist | make scan-flush on 24fd3d1 |
-| hold, routing, DRC, LVS, IR drop | sign-off | not run yet | |
+| hold after the clock tree, slow / fast | 0 ps | +22.9 / +11.3 ps | runs/05 |
+| port registers from the mean arrival, slow / fast | 30 ps | 49.1 / 28.4 ps | runs/05 |
+| clock-pin slew at TT | 60 ps | 53.7 ps | runs/05 |
+| routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
 they are estimates.
@@ -55,14 +59,16 @@ review table with both reviews and the three-beam review, the model, the
 three-beam RTL at full size, the bench with ten runs, the constraints by mode,
 and the flow through placement with its CI gates.
 
-Open: the clock tree, routing, GDS and the whole sign-off in both modes on the
-three-beam netlist; the scan flush and the routed power measurement on it; RTL
-freeze and the outline fixed with it. The stages after placement exist as a
-first version. On the two-beam netlist they reached global route without
-overflow (run 03). On the three-beam netlist the clock tree stage failed
-(run 04): the root clock gates see the clock about 390 ps before the registers
-that drive their enables (setup -104.8 ps from ``rst_q``), and hold repair on
-scan links between gated branches added 14,251 buffers that did not legalize.
+Open: routing, GDS and the whole sign-off in both modes on the three-beam
+netlist; the routed power measurement; RTL freeze and the outline fixed with
+it. The stages after placement exist. On the two-beam netlist they reached
+global route without overflow (run 03). On the three-beam netlist the clock
+tree stage first failed in legalization after 14,251 hold buffers (run 04);
+with chains stitched per clock gate and the tree's slew and port-register
+fixes it passes (run 05): setup +1.6 ps and hold +22.9 / +11.3 ps after repair,
+5,525 hold buffers, TT clock slew 53.7 ps, 61,322 cells. The input registers
+are still 49.1 ps from the mean clock arrival at the slow corner, against the
+30 ps limit.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
