@@ -25,7 +25,7 @@ GDS have not been run on it, so every layout and timing check of the sign-off
 is open, each with its reason in [signoff/pending](signoff/pending). RTL
 freeze has not been declared.
 
-Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure); the run records in [runs/](runs/index.rst) give the details.
+Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure), and the clock tree rows, which come from run 05 with the flow of commit `f8d0db3`; the run records in [runs/](runs/index.rst) give the details.
 
 | target | limit | measured | run |
 |---|---|---|---|
