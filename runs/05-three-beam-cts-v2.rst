@@ -72,13 +72,34 @@ Figures
 
 The floorplan check and the CI flow gates pass on this run's placement.
 
+Global route
+============
+
+The same work folder then ran global route with the flow of commit f8d0db3.
+It found no overflow on any layer, and after the stage's own repair setup and
+hold were met at both corners.
+
+The tool's own lines::
+
+    Total          2966585        491551           16.57%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 377219 um
+    global route: slow port registers (149) at most 39.4 ps from the mean, at u_collector.beat_data[46]$_DFF_P_
+    global route: fast port registers (149) at most 20.1 ps from the mean, at u_collector.beat_data[46]$_DFF_P_
+    global route: clock pin slew at most 50.9 ps (slowest corner), at u_ctrl.sym_q$_SDFFE_PP0P_/CLK
+    global route: slow setup WNS     3.5 TNS       0.0   hold WNS    24.4 TNS       0.0 ps
+    global route: fast setup WNS   340.4 TNS       0.0   hold WNS    14.8 TNS       0.0 ps
+
+M2 carries 38.1% of its tracks, M3 29.6%, M4 to M7 under 10%.
+
 Open
 ====
 
 The input registers (``u_collector.beat_data``) sit behind a leaf buffer that
 is 44 ps late, and no trunk buffer within 60 um of them is early enough, so
-the slow corner still misses the 30 ps port limit by 19.1 ps. They need an
+the slow corner still misses the 30 ps port limit, by 19.1 ps after the tree
+and by 9.4 ps after global route. They need an
 earlier feed point at the west edge. The chain-end flops behind three of the
 merge engine's multiplier gates are 26 to 27 ps early, inside the limit with
 little margin. Setup after repair has 1.6 ps to spare at the slow corner.
-Routing, extraction and the sign-off checks of the layout were not run.
+Detailed routing was started but not finished in this session, and
+extraction and the sign-off checks of the layout were not run.

@@ -72,11 +72,11 @@ without taps.
      - not recorded
    * - `05 <05-three-beam-cts-v2.rst>`_ three beams
      - 24fd3d1
-     - clock tree, repaired
-     - +1.6
-     - not recorded
-     - +22.9 slow, +11.3 fast
-     - not run
+     - global route
+     - +3.5
+     - 0
+     - +24.4 slow, +14.8 fast
+     - 0
      - not run
      - 61,322 after the tree (5,525 hold buffers)
      - not recorded

@@ -44,8 +44,9 @@ Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, e
 | flops behind clock gates | 90% | 98.7% | runs/02 |
 | SLVT share of cells | 25% | 10.3% | CI, runs/index |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, on the placed netlist | make scan-flush on 24fd3d1 |
-| hold after the clock tree, slow / fast | 0 ps | +22.9 / +11.3 ps | runs/05 |
-| port registers from the mean arrival, slow / fast | 30 ps | 49.1 / 28.4 ps | runs/05 |
+| setup / hold at global route, slow; hold, fast | 0 ps | +3.5 / +24.4 ps; +14.8 ps | runs/05 |
+| global route overflow | 0 | 0 on M1 to M7 | runs/05 |
+| port registers from the mean arrival, slow / fast | 30 ps | 39.4 / 20.1 ps at global route | runs/05 |
 | clock-pin slew at TT | 60 ps | 53.7 ps | runs/05 |
 | routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
@@ -66,9 +67,10 @@ global route without overflow (run 03). On the three-beam netlist the clock
 tree stage first failed in legalization after 14,251 hold buffers (run 04);
 with chains stitched per clock gate and the tree's slew and port-register
 fixes it passes (run 05): setup +1.6 ps and hold +22.9 / +11.3 ps after repair,
-5,525 hold buffers, TT clock slew 53.7 ps, 61,322 cells. The input registers
-are still 49.1 ps from the mean clock arrival at the slow corner, against the
-30 ps limit.
+5,525 hold buffers, TT clock slew 53.7 ps, 61,322 cells. Global route then
+found no overflow, with setup +3.5 ps and hold +24.4 / +14.8 ps. The input
+registers are still 39.4 ps from the mean clock arrival at the slow corner,
+against the 30 ps limit.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
