@@ -60,6 +60,16 @@ without taps.
      - not run
      - 50,357
      - 8,078
+   * - CI gate on f8d0db3, three beams, chains per clock gate
+     - 24fd3d1
+     - detailed placement
+     - +156.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,356
+     - 8,078
    * - `04 <04-three-beam-cts.rst>`_ three beams
      - 24fd3d1
      - clock tree (failed in legalization)

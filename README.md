@@ -25,7 +25,7 @@ GDS have not been run on it, so every layout and timing check of the sign-off
 is open, each with its reason in [signoff/pending](signoff/pending). RTL
 freeze has not been declared.
 
-Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure), and the clock tree rows, which come from run 05 with the flow of commit `f8d0db3`; the run records in [runs/](runs/index.rst) give the details.
+Figures below were measured on commit `f8d0db3` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure), and the clock tree and global route rows, which come from run 05 with the RTL and flow of `f8d0db3`. Later commits change only documents and records; the run records in [runs/](runs/index.rst) give the details.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ Figures below were measured on commit `24fd3d1` by a clean run of the CI gate, e
 | bit-exact against the model | every beat | ten runs, 69,630 cycles | signoff bench |
 | coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +125.4 ps | CI, runs/index |
-| synthesized / placed cells | about 50,000 placed | 51,665 / 50,357 | CI, runs/index |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +156.3 ps | CI, runs/index |
+| synthesized / placed cells | about 50,000 placed | 51,665 / 50,356 | CI, runs/index |
 | starting utilization, core less keep-out | 54% | 54.03% | CI, runs/index |
 | die | 1.5:1 | 187.164 x 124.740 um | CI, runs/index |
 | idle power / full load at TT (estimate) | 15% | 4.9% (1.29 of 26.09 mW) | runs/02 |
