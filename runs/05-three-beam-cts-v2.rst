@@ -91,6 +91,25 @@ The tool's own lines::
 
 M2 carries 38.1% of its tracks, M3 29.6%, M4 to M7 under 10%.
 
+Detailed route
+==============
+
+Detailed routing stopped in its first pass after 15 minutes::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_weights.u_weff1_b.rdata\[59\] in worker of routeBox ( 119700 87780 ) ( 123690 91770 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net clkmacronet4301 in worker of routeBox ( 119700 119700 ) ( 123690 123690 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+Every failing box lies in x 119.7 to 123.7 um, the 4 um just west of the
+eastern bank column (``u_weff0_b`` and ``u_weff1_b`` at x 123.606, pins on
+their west edge on M4), inside the 12.2 um channel between the two columns.
+That strip holds 34 of the power grid's rail via stacks, which stand in the
+pins' M4 escape. The likely cause is therefore the stacks in the pin channel.
+The fix to try next is to keep rail via stacks out of every macro's pin
+channel, letting the M9 straps cross it without dropping to M1, and to widen
+the channel between the bank columns. This was read from the database, not
+yet tried.
+
 Open
 ====
 
@@ -101,5 +120,5 @@ and by 9.4 ps after global route. They need an
 earlier feed point at the west edge. The chain-end flops behind three of the
 merge engine's multiplier gates are 26 to 27 ps early, inside the limit with
 little margin. Setup after repair has 1.6 ps to spare at the slow corner.
-Detailed routing was started but not finished in this session, and
-extraction and the sign-off checks of the layout were not run.
+Detailed routing failed as above, and extraction and the sign-off checks of
+the layout were not run.

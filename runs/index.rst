@@ -82,7 +82,7 @@ without taps.
      - not recorded
    * - `05 <05-three-beam-cts-v2.rst>`_ three beams
      - 24fd3d1
-     - global route
+     - global route (detailed route failed, DRT-0255)
      - +3.5
      - 0
      - +24.4 slow, +14.8 fast

@@ -68,9 +68,11 @@ tree stage first failed in legalization after 14,251 hold buffers (run 04);
 with chains stitched per clock gate and the tree's slew and port-register
 fixes it passes (run 05): setup +1.6 ps and hold +22.9 / +11.3 ps after repair,
 5,525 hold buffers, TT clock slew 53.7 ps, 61,322 cells. Global route then
-found no overflow, with setup +3.5 ps and hold +24.4 / +14.8 ps. The input
-registers are still 39.4 ps from the mean clock arrival at the slow corner,
-against the 30 ps limit.
+found no overflow, with setup +3.5 ps and hold +24.4 / +14.8 ps. Detailed
+routing then failed (DRT-0255) beside the eastern bank column's pins, where
+rail via stacks stand in the pin channel. The input registers are still
+39.4 ps from the mean clock arrival at the slow corner, against the 30 ps
+limit.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
