@@ -207,7 +207,15 @@ dict for {key members} $groups {
   foreach entry $hangs {
     lassign $entry iterm pin
     set target [expr {[late_arrival $pin] - [sta::time_sta_ui $offset]}]
-    set moved [hang $iterm $target $taps [expr {60 * $dbu}]]
+    # a nearer tap first; the wider reaches serve a branch, such as the input registers',
+    # whose taps within 60 um all arrive too late
+    set moved ""
+    foreach reach {60 120 200} {
+      set moved [hang $iterm $target $taps [expr {$reach * $dbu}]]
+      if {$moved ne ""} {
+        break
+      }
+    }
     puts [format "clock tree: %s, %.1f ps from the mean, %s" [get_full_name $pin] [sta::time_sta_ui $offset] \
       [expr {$moved eq "" ? "stays, no tap near it" : "now on $moved"}]]
   }

@@ -41,7 +41,25 @@ proc find_macro {pattern} {
   error "no macro matches $pattern"
 }
 
-# site grid in x, M4 track grid in y (the macro pins are on M4)
+# centre of a macro's first M4 signal pin above its origin (R0 and MY keep it)
+proc pin_centre_y {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no M4 signal pin"
+}
+
+# site grid in x; in y, the macro's M4 pin centres on M4 tracks, since the
+# router reaches a pin off its track only by a jog (DRT-0419 on every pin)
 proc put_macro {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -50,7 +68,8 @@ proc put_macro {inst x y orient} {
   set track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
   set pitch [expr {[lindex $track 1] - [lindex $track 0]}]
   set x [expr {$x0 + ($x - $x0) / $site_width * $site_width}]
-  set y [expr {[lindex $track 0] + ($y - [lindex $track 0]) / $pitch * $pitch}]
+  set y0 [expr {[lindex $track 0] - [pin_centre_y [$inst getMaster]] % $pitch}]
+  set y [expr {$y0 + int(floor(double($y - $y0) / $pitch)) * $pitch}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orient -exact
 }
 
@@ -90,6 +109,38 @@ foreach column {b a} {
   while {![holds_straps $block $x $east $halo]} {
     incr x -$site_width
   }
+}
+
+# pin escape: no cells within 4 um of a macro's pin edge, so that the router can leave each
+# pin on M4 and turn up to M5; with cells up to the halo, detailed routing found no path from
+# the pins of the eastern bank column (DRT-0255)
+set pin_escape [expr {round(4.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend pins_x [$pin xMin] [$pin xMax]
+  }
+  set pins_x [lsort -integer $pins_x]
+  if {[lindex $pins_x end] <= [$box xMin] + $pin_escape} {
+    set x0 [expr {max([$core xMin], [$box xMin] - $pin_escape)}]
+    set x1 [$box xMin]
+  } elseif {[lindex $pins_x 0] >= [$box xMax] - $pin_escape} {
+    set x0 [$box xMax]
+    set x1 [expr {min([$core xMax], [$box xMax] + $pin_escape)}]
+  } else {
+    error "[$inst getName]: signal pins on no single vertical edge"
+  }
+  odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+  puts [format "floorplan: pin escape %-28s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
+    [expr {double($x0) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double($x1) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
 foreach inst [$block getInsts] {

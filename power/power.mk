@@ -12,9 +12,11 @@ power-synth: synth
 power-estimate: place
 	$(POWER_MAKE) power-check POWER_STAGE=estimate POWER_ODB=$(POWER_RESULTS)/3_place.odb POWER_PARASITICS=placement
 
-# routed database, extracted parasitics
-power: finish
-	$(POWER_MAKE) power-check POWER_STAGE=routed POWER_ODB=$(POWER_RESULTS)/6_final.odb POWER_PARASITICS=$(POWER_RESULTS)/6_final.spef
+# routed database after the ECO stage, extracted parasitics
+POWER_ROUTED = build/flow/results/asap7/bfc/eco
+
+power: eco
+	$(POWER_MAKE) power-check POWER_STAGE=routed POWER_ODB=$(POWER_ROUTED)/6_final.odb POWER_PARASITICS=$(POWER_ROUTED)/6_final.spef
 
 ifdef POWER_STAGE
 STAGE = $(POWER_WORK)/$(POWER_STAGE)
