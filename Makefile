@@ -29,7 +29,7 @@ define restamp
 	else echo "$(1) inputs changed"; rm -f $(3); mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi
 endef
 
-.PHONY: inputs synth floorplan place ci-place cts route finish eco views scan-flush check-floorplan early clean
+.PHONY: inputs synth floorplan place ci-place cts route finish eco views scan-flush check-floorplan check-final early clean
 
 inputs:
 	@mkdir -p $(STAMPS)
@@ -56,6 +56,11 @@ check-floorplan: inputs
 	$(ORFS) $(RESULTS)/$(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
 	grep -q '^check: floorplan and scan targets met' $(LOGS)/check_floorplan.log
+
+# the same targets, with the SLVT share and the chains through their hold buffers, on the final database
+check-final: eco
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final CHECK_ODB=../eco/6_final.odb
+	grep -q '^check: floorplan and scan targets met' $(LOGS)/check_final.log
 
 # timing repair on the routed database, written as a variant of its own
 ECO_RESULTS = $(WORK)/results/asap7/bfc/eco
@@ -117,7 +122,7 @@ ci:
 	tests/ci.sh
 
 # the whole sign-off on a clean rebuild, then the project's own scripts
-signoff: views scan-flush xcheck power
+signoff: views check-final scan-flush xcheck power
 	signoff run signoff/bfc.toml
 
 PICTURE_STAGE ?= 3_place

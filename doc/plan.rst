@@ -562,8 +562,15 @@ core margin is neglected. With 5,000 um2 of cells and 3,200.2 um2 of macros
 the die is about 156.9 um by 104.6 um (16,417 um2), the keep-out is 39.2 um by
 31.4 um, and 117.7 um of width remain west of it.
 
-The outline is fixed from the first synthesized netlist at RTL freeze, and its
-width, height and area are recorded in this section then.
+The outline is fixed at RTL freeze (commit ``57e0306``) from the synthesized
+three-beam netlist: 8,151.6 um2 of standard cells and 3,200.2 um2 of macros
+need 21,010.4 um2 of core less keep-out at 54.03%. With a 1.08 um core margin
+on each side the die is **187.164 um wide and 124.740 um tall, 23,346.8 um2**
+(aspect 1.500), and the core is 185.004 um by 122.580 um. The keep-out is
+then 46.818 um by 37.530 um. The flow derives the outline from the netlist
+(``flow/outline.tcl``) and prints these figures in its floorplan log. A netlist
+that changes its cell area would change the outline, so after freeze an RTL
+change that moves it needs a reason of its own.
 
 Keep-out
 --------
@@ -608,6 +615,13 @@ columns and the western column faces the logic west of it, and no macro pin
 faces the keep-out or the die edge. Lanes 4 and 5 (beam 2) take bytes from both macros of a bank and
 16 bits from a row-8 register, so they are placed between the two bank
 columns, below the channel and between the beam 0 and beam 1 lanes.
+
+A hard placement blockage keeps the 4 um in front of each macro's pin edge
+free of cells (3 um beyond the 1 um row halo), so that the router can leave
+each M4 pin westward or eastward and turn up to M5. Each macro's y position
+puts its M4 pin centres on M4 tracks. Without these, detailed routing of the
+three-beam design found no path from the eastern column's pins (run record
+*Clock tree and scan stitch rebuilt for three beams*).
 
 Macros meet the core edge flush, to avoid short rows without taps. The three
 stores take 41.8 um of width and the bank columns 33.4 um, each plus channels,

@@ -241,6 +241,27 @@ foreach entry [lrange [lsort -unique $stray] 0 9] {
   puts "check:   $entry"
 }
 
+# threshold voltage: SLVT at most a quarter of the logic cells (taps, fillers and macros not counted)
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr logic
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$logic == 0} {
+  figure "SLVT share of logic cells" "no logic cells" "at most 25 %" 0
+} else {
+  set slvt_share [expr {100.0 * $slvt / $logic}]
+  figure "SLVT share of logic cells" [format "%.2f %% (%d of %d)" $slvt_share $slvt $logic] "at most 25 %" \
+    [expr {$slvt_share <= 25.0}]
+}
+
 # scan: every flop a scan flop, eight chains within one flop of each other
 set flops 0
 set plain 0
@@ -254,36 +275,51 @@ foreach inst [$block getInsts] {
   }
 }
 figure "flops not SDFHx1" $plain 0 [expr {$plain == 0}]
+# the next link of a chain from a net: a scan input, or a port, reached directly or through
+# buffers and inverters of the routed netlist (hold repair, port buffers), searched breadth first
+proc next_link {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [dict size $seen] < 64} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return {}
+}
+
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set end ""
-  while {$net ne "NULL" && $length <= $flops} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      foreach bterm [$net getBTerms] {
-        set end [$bterm getName]
-      }
-      if {$end eq ""} {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {[$iterm isInputSignal] && [string match *BUF* [[$inst getMaster] getName]]} {
-            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-              set end [$bterm getName]
-            }
-          }
-        }
-      }
+  while {$length <= $flops} {
+    lassign [next_link $net] kind object
+    if {$kind eq "flop"} {
+      incr length
+      set net [[$object findITerm QN] getNet]
+    } else {
+      set end $object
       break
     }
-    incr length
-    set net [[$next findITerm QN] getNet]
   }
   if {$end ne "scan_out\[$chain\]"} {
     set length "broken"
