@@ -121,9 +121,16 @@ include power/power.mk
 ci:
 	tests/ci.sh
 
-# the whole sign-off on a clean rebuild, then the project's own scripts
-signoff: views check-final scan-flush xcheck power
-	signoff run signoff/bfc.toml
+# a clean rebuild to GDS, the project's own scripts, then the whole sign-off, whose figures go to
+# runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
+OWN_CHECKS = check-final scan-flush xcheck power
+
+signoff: views
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/bfc.toml --record || status=1; \
+	exit $$status
 
 PICTURE_STAGE ?= 3_place
 picture:
