@@ -111,9 +111,38 @@ foreach column {b a} {
   }
 }
 
-# pin escape: no cells within 4 um of a macro's pin edge, so that the router can leave each
-# pin on M4 and turn up to M5; with cells up to the halo, detailed routing found no path from
-# the pins of the eastern bank column (DRT-0255)
+# rows that cross the box x0..x1 in x and y0..y1 in y end at its sides
+proc cut_rows_at {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set width [$site getWidth]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $width
+    }
+    set east_x [expr {$row_x0 + (($x1 - $row_x0 + $width - 1) / $width) * $width}]
+    set east_sites [expr {($row_x1 - $east_x) / $width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $width
+    }
+  }
+}
+
+# pin escape: no rows, so no cells, within 4 um of a macro's pin edge, so that the router can
+# leave each pin on M4 and turn up to M5; with cells up to the halo, detailed routing found no
+# path from the pins of the eastern bank column (DRT-0255). Rows end there rather than under a
+# placement blockage, so that the row-end cells stand outside it.
 set pin_escape [expr {round(4.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -138,7 +167,7 @@ foreach inst [$block getInsts] {
   } else {
     error "[$inst getName]: signal pins on no single vertical edge"
   }
-  odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+  cut_rows_at $x0 [$box yMin] $x1 [$box yMax]
   puts [format "floorplan: pin escape %-28s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
     [expr {double($x0) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double($x1) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
