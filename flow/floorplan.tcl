@@ -111,39 +111,13 @@ foreach column {b a} {
   }
 }
 
-# rows that cross the box x0..x1 in x and y0..y1 in y end at its sides
-proc cut_rows_at {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-      continue
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    set width [$site getWidth]
-    set orient [$row getOrient]
-    set row_x0 [$box xMin]
-    set row_x1 [$box xMax]
-    set row_y [$box yMin]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $row_x0) / $width}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $west_sites $width
-    }
-    set east_x [expr {$row_x0 + (($x1 - $row_x0 + $width - 1) / $width) * $width}]
-    set east_sites [expr {($row_x1 - $east_x) / $width}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $width
-    }
-  }
-}
-
 # pin escape: no rows, so no cells, within 4 um of a macro's pin edge, so that the router can
 # leave each pin on M4 and turn up to M5; with cells up to the halo, detailed routing found no
-# path from the pins of the eastern bank column (DRT-0255). Rows end there rather than under a
-# placement blockage, so that the row-end cells stand outside it.
+# path from the pins of the eastern bank column (DRT-0255)
 set pin_escape [expr {round(4.0 * $dbu)}]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set blocked {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -159,17 +133,89 @@ foreach inst [$block getInsts] {
   }
   set pins_x [lsort -integer $pins_x]
   if {[lindex $pins_x end] <= [$box xMin] + $pin_escape} {
-    set x0 [expr {max([$core xMin], [$box xMin] - $pin_escape)}]
-    set x1 [$box xMin]
+    set x0 [expr {[$box xMin] - $pin_escape}]
+    set x1 [expr {[$box xMax] + $halo_x}]
   } elseif {[lindex $pins_x 0] >= [$box xMax] - $pin_escape} {
-    set x0 [$box xMax]
-    set x1 [expr {min([$core xMax], [$box xMax] + $pin_escape)}]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set x1 [expr {[$box xMax] + $pin_escape}]
   } else {
     error "[$inst getName]: signal pins on no single vertical edge"
   }
-  cut_rows_at $x0 [$box yMin] $x1 [$box yMax]
-  puts [format "floorplan: pin escape %-28s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
-    [expr {double($x0) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double($x1) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  lappend blocked [list $x0 [expr {[$box yMin] - $halo_y}] $x1 [expr {[$box yMax] + $halo_y}]]
+  puts [format "floorplan: rows end at %-28s %9.3f %9.3f um (pin escape %s)" [$inst getName] \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {[$box xMin] - $x0 == $pin_escape ? "west" : "east"}]]
+}
+
+# true when the span x0..x1 holds the centre of an M9 strap of each supply net at least 0.35 um
+# inside its ends, room for the two rail via stacks at the centre +- 0.25 um
+proc holds_stacks {block x0 x1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set low [expr {double($x0) / $dbu + 0.35}]
+  set high [expr {double($x1) / $dbu - 0.35}]
+  set origin [expr {double([[$block getCoreArea] xMin]) / $dbu + $::m9_offset}]
+  foreach shift [list 0.0 [expr {$::m9_pitch / 2}]] {
+    set first [expr {$origin + $shift + ceil(($low - $origin - $shift) / $::m9_pitch) * $::m9_pitch}]
+    if {$first > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# each row is cut around the macros, their halos and pin escapes here rather than by the tap
+# stage (which then finds nothing left to cut); a piece between them that cannot hold an M9
+# strap of each net would have rails without via stacks, so it gets no row at all
+set dropped {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set cuts {}
+  foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend cuts [list $x0 $x1]
+    }
+  }
+  if {[llength $cuts] == 0} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set width [$site getWidth]
+  set orient [$row getOrient]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set pieces {}
+  set start $row_x0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x0 x1
+    if {$x0 > $start} {
+      lappend pieces [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $row_x1} {
+    lappend pieces [list $start $row_x1]
+  }
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    set x0 [expr {$row_x0 + (($x0 - $row_x0 + $width - 1) / $width) * $width}]
+    set sites [expr {($x1 - $x0) / $width}]
+    if {$sites <= 0} {
+      continue
+    }
+    if {![holds_stacks $block $x0 [expr {$x0 + $sites * $width}]]} {
+      dict incr dropped [format "%.3f-%.3f" [expr {double($x0) / $dbu}] [expr {double($x0 + $sites * $width) / $dbu}]]
+      continue
+    }
+    odb::dbRow_create $block ${name}_$index $site $x0 $row_y $orient HORIZONTAL $sites $width
+    incr index
+  }
+}
+dict for {span rows} $dropped {
+  puts "floorplan: $rows row pieces in x $span um hold no strap of each net and are left out"
 }
 
 foreach inst [$block getInsts] {
