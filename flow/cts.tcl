@@ -197,6 +197,40 @@ dict for {key members} $groups {
     continue
   }
   set gate [$block findInst $key]
+  if {$gate eq "NULL" && [llength $members] > 4} {
+    # many ungated port registers on one leaf: hung one by one on a tap, they would load it
+    # (113 ps of clock slew at the slow corner); they get a buffer of their own beside them,
+    # whose input is then hung
+    set pins [lmap member $members {lindex $member 0}]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
+      -location [list $centre_x $centre_y] -buffer_name clkport_$leaf_buffers -net_name clkportnet_$leaf_buffers
+    incr leaf_buffers
+    set gate [driver_of [[[sta::sta_to_db_inst [[lindex $pins 0] instance]] findITerm CLK] getNet]]
+    set key [$gate getName]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] clock_name latencies means
+    set mean_now [dict get $means slow]
+    set offsets {}
+    foreach pin $pins {
+      dict for {measured corners} $latencies {
+        if {[get_full_name $measured] eq [get_full_name $pin]} {
+          lappend offsets [expr {[dict get $corners slow] - $mean_now}]
+        }
+      }
+    }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    puts [format "clock tree: %d ungated port registers behind %s, %.1f ps from the mean" [llength $pins] $key \
+      [sta::time_sta_ui $offset]]
+  }
   if {$gate ne "NULL"} {
     set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
     set hangs [list [list [$gate findITerm $input] [get_pins $key/$input]]]
@@ -226,7 +260,9 @@ report_clock_figures "clock tree"
 report_slack "clock tree"
 
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+# hold buffers for the pins at the top of the narrow store channels find room only
+# beyond the placer's default reach of 100 rows (DPL-0036 with 24 cells)
+detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 
 estimate_parasitics -placement
