@@ -211,6 +211,8 @@ dict for {key members} $groups {
     }
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    # the hangs above changed the database under the timer (EST-0104 without this)
+    estimate_parasitics -placement
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
       -location [list $centre_x $centre_y] -buffer_name clkport_$leaf_buffers -net_name clkportnet_$leaf_buffers
     incr leaf_buffers
