@@ -10,6 +10,21 @@ foreach corner {slow fast} {
 report_slack "eco start"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# with nothing to repair, the routed database is the final one, and the router is not run again
+# (the SDC sets no fanout limit, and OpenSTA's fanout count crashes without one)
+set violations [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts "eco: setup miss, hold miss, slew and capacitance violations: $violations"
+if {$violations eq {0 0 0 0}} {
+  foreach suffix {odb sdc v def spef} {
+    file copy -force $::env(RESULTS_DIR)/6_final.$suffix $eco/6_final.$suffix
+  }
+  puts "eco: nothing to repair; the routed database is copied unchanged"
+  report_clock_figures "eco"
+  report_slack "eco"
+  exit
+}
+
 # each net's pins with their cells, places and masters, so that only changed nets lose their wires
 proc net_pins {block} {
   set pins {}

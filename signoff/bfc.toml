@@ -2,10 +2,14 @@ include = "signoff/bfc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final database is the ECO stage's; -D variant=base judges the routed one before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/bfc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bfc/eco/6_final.odb"
-gds = "build/flow/results/asap7/bfc/eco/6_final.gds"
+odb = "build/flow/results/asap7/bfc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bfc/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
