@@ -95,6 +95,7 @@ foreach pattern {*u_raw0* *u_raw1* *u_cinv*} {
 # weight banks between the merge engine and the keep-out, column _a for beam 0 and _b for beam 1
 # pins face west, toward the merge engine and into the channel between the columns
 set bank_channel [expr {round(10.0 * $dbu)}]
+set bank_gap [expr {round(0.5 * $dbu)}]
 set x $keepout_x0
 foreach column {b a} {
   set y [$core yMax]
@@ -102,7 +103,9 @@ foreach column {b a} {
     set inst [find_macro "*u_weff${bank}_${column}*"]
     set master [$inst getMaster]
     put_macro $inst [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight]}] R0
-    set y [[$inst getBBox] yMin]
+    # a gap below each bank: stacked flush, the upper bank's lowest M4 pin (rd_out[0]) stood
+    # within spacing of the lower bank's obstruction (router markers in run 06)
+    set y [expr {[[$inst getBBox] yMin] - $bank_gap}]
   }
   set east [[$inst getBBox] xMin]
   set x [expr {$east - $bank_channel}]

@@ -22,6 +22,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:0-[expr {double($keepout_y0) / $dbu}]
+# the topmost east pin stays 1 um below the keep-out, whose routing obstruction its M3
+# shape met at 13 nm (router spacing marker on out_err in run 06)
+set_io_pin_constraint -pin_names $east -region right:0-[expr {double($keepout_y0) / $dbu - 1.0}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 puts "pins: [llength $west] west, [llength $east] east, [llength $south] south"
