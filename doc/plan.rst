@@ -619,7 +619,10 @@ columns, below the channel and between the beam 0 and beam 1 lanes.
 A hard placement blockage keeps the 4 um in front of each macro's pin edge
 free of cells (3 um beyond the 1 um row halo), so that the router can leave
 each M4 pin westward or eastward and turn up to M5. Each macro's y position
-puts its M4 pin centres on M4 tracks. Without these, detailed routing of the
+puts its M4 pin centres on M4 tracks, and the two banks of a column stand
+0.528 um apart, so that the upper bank's lowest pin keeps its spacing to the
+bank below. A row piece left between two macros that cannot hold an M9 strap
+of each net gets no row, since its rails would have no via stack. Without these, detailed routing of the
 three-beam design found no path from the eastern column's pins (run record
 *Clock tree and scan stitch rebuilt for three beams*).
 
@@ -643,7 +646,7 @@ Pins
      - beside the input register in the south band
    * - east
      - ``out_*`` (67 pins)
-     - below the keep-out, 73.2 um of edge, about 1.1 um a pin
+     - below the keep-out, the topmost at least 1 um below it, about 1.1 um a pin
    * - south
      - ``clk``, ``rst_n``, ``scan_*`` (19 pins)
      - anywhere along the edge

@@ -90,3 +90,13 @@ without taps.
      - not run
      - 61,322 after the tree (5,525 hold buffers)
      - not recorded
+   * - `06 <06-first-full-pass.rst>`_ three beams, first full pass
+     - 57e0306
+     - detailed route (3 markers, still iterating)
+     - +5.1 at global route
+     - 0
+     - +27.6 slow, +14.6 fast at global route
+     - 0
+     - 3 router markers
+     - 50,342 placed, 8,100 + 146 hold buffers
+     - 11,355 with macros, placed

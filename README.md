@@ -9,7 +9,7 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Placed layout: macros dark grey, keep-out hatched, flops coloured by unit](runs/02-three-beam-place.png)
+![Layout after global route (run 06): macros dark grey, keep-out hatched, flops coloured by unit](runs/06-first-full-pass-grt.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
@@ -18,14 +18,24 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 
 ## Status
 
-The block is **not signed off**. RTL, model, bench and the flow through
-placement are complete at full size. The clock tree stage passes on the
-three-beam netlist with setup and hold met at both corners, but routing and
-GDS have not been run on it, so every layout and timing check of the sign-off
-is open, each with its reason in [signoff/pending](signoff/pending). RTL
-freeze has not been declared.
+The block is **not signed off**. RTL, model, bench, constraints and the flow
+are complete at full size, and the RTL is frozen (below). The first full pass
+of the three-beam design (run 06) met setup and hold at both corners after
+the clock tree and after global route, in the flow's own timing, with no
+global-route overflow. Detailed routing then came down to three router
+markers, all floorplan faults that commit `163eecc` addresses, and was still
+iterating when the session ended, so no routed database, GDS or full
+sign-off report exists yet. Every sign-off item that is not yet passed is in
+[signoff/pending](signoff/pending) with its figure or reason.
 
-Figures below were measured on commit `f8d0db3` by a clean run of the CI gate, except the power rows, which come from run 02 on commit `684f8d3` (the RTL differs only in the SRAM wrappers' structure), and the clock tree and global route rows, which come from run 05 with the RTL and flow of `f8d0db3`. Later commits change only documents and records; the run records in [runs/](runs/index.rst) give the details.
+Figures below come from a clean run of the CI gate on commit `950789c` (the
+same floorplan and placement flow as `163eecc` except the two fixes for the
+router markers), from run 06 (a clean clone through `make signoff`, stages
+rebuilt by their content stamps after each fix, ending on the flow of
+`950789c`), and, for power, from run 02 on commit `684f8d3` (the RTL differs
+only in the SRAM wrappers' structure). Later commits change only documents,
+records and the two floorplan fixes; [runs/](runs/index.rst) gives the
+details.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,46 +43,69 @@ Figures below were measured on commit `f8d0db3` by a clean run of the CI gate, e
 | latency, first input beat to first output beat | 30 cycles | 25 | bench, test=workload |
 | merge fills the shadow bank after the marker | 2,048 cycles | 359 (first frame with new weights) | bench, test=workload |
 | bit-exact against the model | every beat | ten runs, 69,630 cycles | signoff bench |
-| coverage, lines and branches | 90% | 100% and 100% | signoff coverage |
+| coverage, lines and branches | 90% | 100% and 100% | signoff coverage, in CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +156.3 ps | CI, runs/index |
-| synthesized / placed cells | about 50,000 placed | 51,665 / 50,356 | CI, runs/index |
-| starting utilization, core less keep-out | 54% | 54.03% | CI, runs/index |
-| die | 1.5:1 | 187.164 x 124.740 um | CI, runs/index |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +123.8 ps | CI on 950789c |
+| synthesized / placed cells | about 50,000 placed | 51,665 / 50,342 | CI on 950789c |
+| starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | CI on 950789c |
+| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | CI on 950789c |
+| SLVT share of logic cells | 25% | 10.25% placed | CI on 950789c |
 | idle power / full load at TT (estimate) | 15% | 4.9% (1.29 of 26.09 mW) | runs/02 |
 | one beam / full load at TT (estimate) | 60% | 46.6% | runs/02 |
 | flops behind clock gates | 90% | 98.7% | runs/02 |
-| SLVT share of cells | 25% | 10.3% | CI, runs/index |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, on the placed netlist | make scan-flush on 24fd3d1 |
-| setup / hold at global route, slow; hold, fast | 0 ps | +3.5 / +24.4 ps; +14.8 ps | runs/05 |
-| global route overflow | 0 | 0 on M1 to M7 | runs/05 |
-| port registers from the mean arrival, slow / fast | 30 ps | 39.4 / 20.1 ps at global route | runs/05 |
-| clock-pin slew at TT | 60 ps | 53.7 ps | runs/05 |
-| routing, DRC, LVS, IR drop | sign-off | not run yet | |
+| setup / hold after the clock tree, slow; hold, fast | 0 ps | +6.0 / +24.2 ps; +14.3 ps | run 06 |
+| setup / hold at global route, slow; hold, fast | 0 ps | +5.1 / +27.6 ps; +14.6 ps | run 06 |
+| global route overflow | 0 | 0 on M1 to M7 | run 06 |
+| port registers from the mean arrival, slow / fast | 30 ps | 29.7 / 24.4 ps at global route | run 06 |
+| clock-pin slew at TT | 60 ps | 48.6 ps registers, 42.7 ps macros, after the tree | run 06 |
+| detailed routing | no marker | 3 or 4 markers, still iterating | run 06 |
+| GDS, DRC, LVS, IR drop, routed power, timing on extracted parasitics | sign-off | not reached | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
-they are estimates.
+they are estimates. Timing after the tree and at global route is the flow's
+own (estimated parasitics), not the sign-off's.
+
+## RTL freeze
+
+The RTL is frozen at commit `57e0306` (rtl/ and design.json have not changed
+since). From now on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The die outline fixed with it is
+187.164 um x 124.740 um, 23,346.8 um2 (aspect 1.500), from 54.03% starting
+utilization of the core less the keep-out by cells and macros (doc/plan.rst,
+section Outline).
 
 ## Open items and known weaknesses
 
 Done: the specification with its floorplan and clocking, the interface, the
 review table with both reviews and the three-beam review, the model, the
 three-beam RTL at full size, the bench with ten runs, the constraints by mode,
-and the flow through placement with its CI gates.
+the flow's stages from synthesis to GDS with its CI gates (run as far as
+detailed routing on the three-beam design), coverage in CI, and RTL freeze.
 
-Open: routing, GDS and the whole sign-off in both modes on the three-beam
-netlist; the routed power measurement; RTL freeze and the outline fixed with
-it. The stages after placement exist. On the two-beam netlist they reached
-global route without overflow (run 03). On the three-beam netlist the clock
-tree stage first failed in legalization after 14,251 hold buffers (run 04);
-with chains stitched per clock gate and the tree's slew and port-register
-fixes it passes (run 05): setup +1.6 ps and hold +22.9 / +11.3 ps after repair,
-5,525 hold buffers, TT clock slew 53.7 ps, 61,322 cells. Global route then
-found no overflow, with setup +3.5 ps and hold +24.4 / +14.8 ps. Detailed
-routing then failed (DRT-0255) beside the eastern bank column's pins, where
-rail via stacks stand in the pin channel. The input registers are still
-39.4 ps from the mean clock arrival at the slow corner, against the 30 ps
-limit.
+Open: a routed three-beam database, its GDS, the ECO stage, the views, the
+routed scan flush, the routed power measurement, check-final on the final
+database, and the whole sign-off in both modes (`make signoff`). Run 06 fixed
+what stopped run 05: every macro's M4 pin centres now lie on M4 tracks (all
+pins had been 12 nm off, DRT-0419), rows end 4 um before each macro's pin
+edge so that the router can leave the pins, and a row piece between macros
+that holds no M9 strap of each net is left out. The input registers now have
+a clock buffer of their own, hung on the tap that puts them at the mean
+(29.7 ps at the slow corner, limit 30). Legalization after repair at the
+clock tree, global route and ECO may move a cell 250 rows, since hold buffers
+for pins at the top of the narrow store channels found no site within the
+default 100. Detailed routing then came down to three markers: M4 spacing
+between each upper bank's rd_out[0] and the bank below it, stacked flush, and
+M3 spacing between out_err and the keep-out's routing obstruction. Commit
+`163eecc` leaves 0.528 um between the stacked banks and keeps the east pins
+1 um below the keep-out; it has not been routed. Detailed routing took about
+100 minutes on eight threads to reach three markers, most of it in its first
+three iterations.
+
+The clock tree now adds 8,100 hold buffers (5,525 in run 05); the flow's own
+count after global route was 65 max-slew violations, which the ECO stage is
+written to repair. The ECO stage copies the routed database unchanged when it
+finds nothing to repair.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
@@ -97,6 +130,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | four-state reset check (Icarus) | `make xcheck` | out_valid left out of the reset (tests/faults, also a `[[fault]]` of the sign-off) |
 | vector regeneration | `make cases-check` | a committed meta file with one line added |
 | floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings |
+| the same with the SLVT share and chains through hold buffers, on the final database | `make check-final` | a copy of a global-route database with a third of the cells swapped to SLVT (39.21%) |
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
@@ -141,6 +175,8 @@ scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`scan-flush`, `power-estimate`, `power`, `picture`, and `make signoff`, which
-rebuilds everything to GDS and runs the whole sign-off and the project's own
-scripts. Build output goes to build/.
+`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
+`make signoff`, which rebuilds everything to GDS, runs the project's own
+scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
+the others) and then the whole sign-off with `--record`, which writes
+runs/signoff.csv. Build output goes to build/.
