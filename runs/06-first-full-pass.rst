@@ -1,6 +1,6 @@
-==============================================
-First full pass: three beams to detailed route
-==============================================
+=======================================================
+First full pass: three beams routed, signed off in part
+=======================================================
 
 ``make signoff NUM_CORES=8`` in a clean clone of the repository, on the RTL
 frozen at ``57e0306``. Clones at ``b8cacd7`` and ``82592b1`` stopped as in
@@ -113,20 +113,20 @@ logs. Area is standard-cell area.
      - 0 on M1 to M7 (16.83% of resources used, 380,415 um)
      -
      - 146 hold buffers added
-   * - detailed route
-     - not reached
+   * - detailed route (finish stage, extracted)
+     - +64.7
+     - 0
+     - +12.9 / +2.8
+     -
+     - 3 router markers
+     - 287,330 um of wire
+   * - ECO
+     - not finished
      -
      -
      -
-     - 3 or 4 markers from the 4th iteration on, still iterating at the session's end
      -
-   * - finish, ECO, GDS
-     - not reached
-     -
-     -
-     -
-     -
-     -
+     - 64 slew violations found
 
 Clock tree figures
 ==================
@@ -167,18 +167,18 @@ Detailed route
 ==============
 
 The router read the design without a DRT-0419 warning (every macro pin now
-lies on its track) and passed the region that stopped run 05. Markers after
-each iteration::
+lies on its track) and passed the region that stopped run 05. It ran all 64
+iterations in 2 h 24 min on eight threads (16.6 GB at most), 287,330 um of
+wire and 580,546 vias. Markers after each iteration::
 
     0th optimization iteration   14,974
     1st optimization iteration    1,661
     2nd optimization iteration      738
     3rd optimization iteration        6
-    4th and 5th (guides tiles)        4
-    6th to 16th                       3
-    17th and 18th                     4
+    4th and 5th                       4
+    6th to 64th                       3 or 4, ending at 3
 
-The markers that stay, from the router's report after the 15th iteration::
+The three markers, from the router's report::
 
     violation type: Metal Spacing
         srcs: obstruction: ... net:out_err
@@ -196,16 +196,73 @@ lowest M4 pin stands on the edge of the bank below it, stacked flush. Commit
 ``163eecc`` keeps the east pins 1 um below the keep-out and leaves 0.528 um
 between the stacked banks; it has not been routed yet.
 
-The 0th iteration took about 35 minutes and the 1st about 40; once few
-markers were left each took about a minute, and the flow allows 64, so the stage was still running when the session
-ended.
+The finish stage's own timing on the extracted parasitics::
 
-Not reached or not checked
-==========================
+    detailed route: slow port registers (149) at most 26.3 ps from the mean, at u_collector.beat_data[8]$_DFF_P_
+    detailed route: fast port registers (149) at most 20.1 ps from the mean, at u_collector.beat_data[8]$_DFF_P_
+    detailed route: clock pin slew at most 48.8 ps (slowest corner), at u_collector.beat_data[60]$_DFF_P_/CLK
+    detailed route: slow setup WNS    64.7 TNS       0.0   hold WNS    12.9 TNS       0.0 ps
+    detailed route: fast setup WNS   339.4 TNS       0.0   hold WNS     2.8 TNS       0.0 ps
 
-The routed database, finish, the ECO stage, the GDS, the views, the routed
-scan flush, the routed power measurement, check-final (SLVT share and chains
-on the final database) and the full sign-off in both modes were not reached
-in this run. No figure of the sign-off's layout, timing or power groups
-exists for the three-beam design yet; signoff/pending lists each item.
+ECO stage
+=========
 
+It found 64 slew violations and no setup or hold miss::
+
+    eco: setup miss, hold miss, slew and capacitance violations: 0 0 64 0
+    eco: -75453 cells added, 680 nets to route again
+
+(The cell count includes the 75,000 or so fill cells that the stage removes
+before repair; the message is to count logic cells only.) Its router was
+running when the session ended.
+
+Sign-off on the routed database
+===============================
+
+``signoff run signoff/bfc.toml -D variant=base --out build/signoff/base -j 6``
+(configuration of ``7f7729f``) judged the routed database before the ECO
+stage, beside the ECO run. Reported before the session ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - result
+   * - slack
+     - passed in both modes at every corner: func setup +64.7 ps at SS, hold
+       +16.4 ps at SS and +2.8 ps at FF (typical-only SRAM views: estimates
+       for paths through the macros)
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - passed
+   * - power, grid, placement, macros, antenna, structure, size
+     - passed (antenna: the kit has no rules; size: 48,739 cells)
+   * - lvs
+     - passed as traced: the kit has no LVS deck, so the GDS's metal and vias
+       were traced to the cells' pins, with the SRAMs as black boxes
+   * - design, bench, lock
+     - passed
+   * - equiv
+     - failed: 1,732 of 8,082 registers' next states differ from the
+       synthesised netlist, first ``u_merge.g_beam[0].u_cmul.im_carry_q[10]``
+       to ``[14]``, compared with scan_en = 0; cause not read yet
+   * - electrical
+     - failed: max slew over 0.32 ns on 64 pins at SS (56 at TT, 54 at FF) in
+       both modes, worst ``u_ctrl.symbol[2]`` SE at 0.417 ns (the scan_en
+       net); seven scan_out ports meet logic with no buffer
+   * - routing
+     - open: the router's checker, run afresh, found the same three spacing
+       markers (one M3, two M4); opens, shorts and wires outside the die
+       passed
+   * - drc, ir, gatesim, rtl, crossings and the rest
+     - not reported when the session ended
+
+Each check that passed also reported its stale pending row, which the
+pending list no longer carries.
+
+Not reached
+===========
+
+The ECO stage's result, the views, check-final, the routed scan flush, the
+routed power measurement and the sign-off of the final database with
+``--record`` were not reached in this run.

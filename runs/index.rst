@@ -92,10 +92,10 @@ without taps.
      - not recorded
    * - `06 <06-first-full-pass.rst>`_ three beams, first full pass
      - 57e0306
-     - detailed route (3 markers, still iterating)
-     - +5.1 at global route
+     - detailed route, sign-off in part (ECO not finished)
+     - +64.7 routed (sign-off)
      - 0
-     - +27.6 slow, +14.6 fast at global route
+     - +16.4 slow, +2.8 fast routed (sign-off)
      - 0
      - 3 router markers
      - 50,342 placed, 8,100 + 146 hold buffers

@@ -20,13 +20,19 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
 are complete at full size, and the RTL is frozen (below). The first full pass
-of the three-beam design (run 06) met setup and hold at both corners after
-the clock tree and after global route, in the flow's own timing, with no
-global-route overflow. Detailed routing then came down to three router
-markers, all floorplan faults that commit `163eecc` addresses, and was still
-iterating when the session ended, so no routed database, GDS or full
-sign-off report exists yet. Every sign-off item that is not yet passed is in
-[signoff/pending](signoff/pending) with its figure or reason.
+of the three-beam design (run 06) routed it: detailed routing ended with
+three router markers, all floorplan faults that commit `163eecc` addresses
+(not yet routed). The sign-off, run on that routed database before the ECO
+stage (`-D variant=base`), passed slack in both modes at every corner (setup
++64.7 ps at SS, hold +2.8 ps at FF), clocks, sdc, constrained, exceptions,
+corners, parasitics, power, grid, placement, macros, antenna, structure, lvs
+(traced; the kit has no deck) and size; it failed equiv (1,732 registers) and
+electrical (max slew on the scan_en net, unbuffered scan_out ports), and its
+routing check found the same three markers as the router (no open, short
+or wire outside the die); drc, ir, gatesim, rtl, crossings and the rest had
+not reported when the session ended. The ECO stage, views, routed scan flush, routed power and
+the sign-off of the final database were not reached. Every item not yet
+passed is in [signoff/pending](signoff/pending) with its figure or reason.
 
 Figures below come from a clean run of the CI gate on commit `950789c` (the
 same floorplan and placement flow as `163eecc` except the two fixes for the
@@ -59,8 +65,10 @@ details.
 | global route overflow | 0 | 0 on M1 to M7 | run 06 |
 | port registers from the mean arrival, slow / fast | 30 ps | 29.7 / 24.4 ps at global route | run 06 |
 | clock-pin slew at TT | 60 ps | 48.6 ps registers, 42.7 ps macros, after the tree | run 06 |
-| detailed routing | no marker | 3 or 4 markers, still iterating | run 06 |
-| GDS, DRC, LVS, IR drop, routed power, timing on extracted parasitics | sign-off | not reached | |
+| detailed routing | no marker | 3 markers after 64 iterations, 287,330 um | run 06 |
+| setup / hold, signoff, routed, func | 0 ps | +64.7 ps SS; +16.4 ps SS, +2.8 ps FF | run 06, sign-off on the routed database before ECO |
+| port registers from the mean, routed, slow / fast | 30 ps | 26.3 / 20.1 ps (flow's own figure); sign-off clocks passed | run 06 |
+| DRC, IR drop, routed power ratios, final database | sign-off | not reached | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
 they are estimates. Timing after the tree and at global route is the flow's
@@ -83,29 +91,38 @@ three-beam RTL at full size, the bench with ten runs, the constraints by mode,
 the flow's stages from synthesis to GDS with its CI gates (run as far as
 detailed routing on the three-beam design), coverage in CI, and RTL freeze.
 
-Open: a routed three-beam database, its GDS, the ECO stage, the views, the
-routed scan flush, the routed power measurement, check-final on the final
-database, and the whole sign-off in both modes (`make signoff`). Run 06 fixed
+Open: a routed database without router markers (the fixes of `163eecc`
+are not routed yet), the ECO stage, the views, the routed scan flush, the
+routed power measurement, check-final on the final database, and a complete
+sign-off in both modes of the final database (`make signoff`). Run 06 fixed
 what stopped run 05: every macro's M4 pin centres now lie on M4 tracks (all
 pins had been 12 nm off, DRT-0419), rows end 4 um before each macro's pin
 edge so that the router can leave the pins, and a row piece between macros
 that holds no M9 strap of each net is left out. The input registers now have
-a clock buffer of their own, hung on the tap that puts them at the mean
-(29.7 ps at the slow corner, limit 30). Legalization after repair at the
-clock tree, global route and ECO may move a cell 250 rows, since hold buffers
-for pins at the top of the narrow store channels found no site within the
-default 100. Detailed routing then came down to three markers: M4 spacing
-between each upper bank's rd_out[0] and the bank below it, stacked flush, and
-M3 spacing between out_err and the keep-out's routing obstruction. Commit
-`163eecc` leaves 0.528 um between the stacked banks and keeps the east pins
-1 um below the keep-out; it has not been routed. Detailed routing took about
-100 minutes on eight threads to reach three markers, most of it in its first
-three iterations.
+a clock buffer of their own, hung on the tap that puts them at the mean.
+Legalization after repair at the clock tree, global route and ECO may move a
+cell 250 rows, since hold buffers for pins at the top of the narrow store
+channels found no site within the default 100. Detailed routing (2 h 24 min
+on eight threads, most of it in its first three iterations) ended with three
+markers: M4 spacing between each upper bank's rd_out[0] and the bank below
+it, stacked flush, and M3 spacing between out_err and the keep-out's routing
+obstruction. Commit `163eecc` leaves 0.528 um between the stacked banks and
+keeps the east pins 1 um below the keep-out.
 
-The clock tree now adds 8,100 hold buffers (5,525 in run 05); the flow's own
-count after global route was 65 max-slew violations, which the ECO stage is
-written to repair. The ECO stage copies the routed database unchanged when it
-finds nothing to repair.
+Failures the sign-off found on the routed database of run 06, not yet
+answered:
+
+* equiv: 1,732 of 8,082 registers' next states differ from the synthesised
+  netlist (first the merge multiplier's `im_carry_q` bits), compared with
+  scan_en = 0. The cause has not been read.
+* electrical: max slew over 0.32 ns on 64 pins at SS, the worst on the scan_en
+  net's SE pins (0.417 ns); the seven scan_out ports meet logic with no
+  buffer. The flow leaves scan_en free and repairs nothing on it.
+
+The clock tree now adds 8,100 hold buffers (5,525 in run 05). The ECO stage
+copies the routed database unchanged when it finds nothing to repair; on run
+06 it found the 64 slew violations and was rerouting 680 nets when the
+session ended.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
