@@ -245,7 +245,9 @@ stage, beside the ECO run. Reported before the session ended:
    * - equiv
      - failed: 1,732 of 8,082 registers' next states differ from the
        synthesised netlist, first ``u_merge.g_beam[0].u_cmul.im_carry_q[10]``
-       to ``[14]``, compared with scan_en = 0; cause not read yet
+       to ``[14]``, compared with scan_en = 0; cause not read yet. The
+       bench passes on the same netlist (gatesim), so the differing next
+       states may lie outside the reachable states; that is not shown
    * - electrical
      - failed: max slew over 0.32 ns on 64 pins at SS (56 at TT, 54 at FF) in
        both modes, worst ``u_ctrl.symbol[2]`` SE at 0.417 ns (the scan_en
@@ -254,7 +256,12 @@ stage, beside the ECO run. Reported before the session ended:
      - open: the router's checker, run afresh, found the same three spacing
        markers (one M3, two M4); opens, shorts and wires outside the die
        passed
-   * - drc, ir, gatesim, rtl, crossings and the rest
+   * - gatesim, crossings, ir, coverage
+     - passed (gatesim: the bench on the routed netlist; ir: static, supplies
+       over the M9 pin shapes)
+   * - rtl
+     - failed: the same 1,732 registers (of 8,156) as equiv, against the RTL
+   * - drc, mutants, levels, goals, faults, record
      - not reported when the session ended
 
 Each check that passed also reported its stale pending row, which the

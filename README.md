@@ -24,13 +24,14 @@ of the three-beam design (run 06) routed it: detailed routing ended with
 three router markers, all floorplan faults that commit `163eecc` addresses
 (not yet routed). The sign-off, run on that routed database before the ECO
 stage (`-D variant=base`), passed slack in both modes at every corner (setup
-+64.7 ps at SS, hold +2.8 ps at FF), clocks, sdc, constrained, exceptions,
-corners, parasitics, power, grid, placement, macros, antenna, structure, lvs
-(traced; the kit has no deck) and size; it failed equiv (1,732 registers) and
-electrical (max slew on the scan_en net, unbuffered scan_out ports), and its
-routing check found the same three markers as the router (no open, short
-or wire outside the die); drc, ir, gatesim, rtl, crossings and the rest had
-not reported when the session ended. The ECO stage, views, routed scan flush, routed power and
++64.7 ps at SS, hold +2.8 ps at FF), gatesim (the bench on the routed
+netlist), clocks, sdc, constrained, exceptions, crossings, corners,
+parasitics, power, ir, grid, placement, macros, antenna, structure, lvs
+(traced; the kit has no deck) and size; it failed equiv and rtl (the same
+1,732 registers' next states) and electrical (max slew on the scan_en net,
+unbuffered scan_out ports); its routing check found the same three markers as
+the router (no open, short or wire outside the die); drc, mutants, levels,
+goals, faults and record had not reported when the session ended. The ECO stage, views, routed scan flush, routed power and
 the sign-off of the final database were not reached. Every item not yet
 passed is in [signoff/pending](signoff/pending) with its figure or reason.
 
@@ -112,9 +113,10 @@ keeps the east pins 1 um below the keep-out.
 Failures the sign-off found on the routed database of run 06, not yet
 answered:
 
-* equiv: 1,732 of 8,082 registers' next states differ from the synthesised
-  netlist (first the merge multiplier's `im_carry_q` bits), compared with
-  scan_en = 0. The cause has not been read.
+* equiv and rtl: 1,732 of 8,082 registers' next states differ from the
+  synthesised netlist and the RTL (first the merge multiplier's `im_carry_q`
+  bits), compared with scan_en = 0, while the bench passes on the same routed
+  netlist (gatesim). The cause has not been read.
 * electrical: max slew over 0.32 ns on 64 pins at SS, the worst on the scan_en
   net's SE pins (0.417 ns); the seven scan_out ports meet logic with no
   buffer. The flow leaves scan_en free and repairs nothing on it.
