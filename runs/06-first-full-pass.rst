@@ -261,8 +261,23 @@ stage, beside the ECO run. Reported before the session ended:
        over the M9 pin shapes)
    * - rtl
      - failed: the same 1,732 registers (of 8,156) as equiv, against the RTL
-   * - drc, mutants, levels, goals, faults, record
-     - not reported when the session ended
+   * - drc
+     - open: the deck ran on 50 of the die's 247 windows and found M7.W.2
+       (48), M8.A.1 (3,246), V1.M2.EN.2 (3,336), V1.S.3 (58) and V8.S.1-2
+       (548); 27,049 more markers lie in 22 rules that stock blocks break too
+       and are not judged. By their positions (strap centre +- 0.25 um),
+       the V1, M8 and V8 markers lie at the rail via stacks; not read
+       further
+   * - mutants, goals, faults
+     - passed
+   * - record
+     - open: no run with --record yet
+
+Verdict: SIGNOFF FAIL, 11 passed; the checks listed as passed above also
+failed for their stale pending rows. Figures: synth_cells 51,658,
+die_area 23,347 um2, core_area 22,678 um2, cell_area 9,057 um2,
+wire_length 287,330 um, power 39.076 mW at TT (estimate), setup slack
++64.75 ps, hold slack +2.75 ps, 33,668 timed endpoints, 2 exceptions.
 
 Each check that passed also reported its stale pending row, which the
 pending list no longer carries.

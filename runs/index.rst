@@ -97,6 +97,6 @@ without taps.
      - 0
      - +16.4 slow, +2.8 fast routed (sign-off)
      - 0
-     - 3 router markers
+     - 3 router markers; 7,236 deck markers in 5 rules (50 of 247 windows)
      - 50,342 placed, 8,100 + 146 hold buffers
      - 11,355 with macros, placed

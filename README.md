@@ -30,16 +30,23 @@ parasitics, power, ir, grid, placement, macros, antenna, structure, lvs
 (traced; the kit has no deck) and size; it failed equiv and rtl (the same
 1,732 registers' next states) and electrical (max slew on the scan_en net,
 unbuffered scan_out ports); its routing check found the same three markers as
-the router (no open, short or wire outside the die); drc, mutants, levels,
-goals, faults and record had not reported when the session ended. The ECO stage, views, routed scan flush, routed power and
-the sign-off of the final database were not reached. Every item not yet
+the router (no open, short or wire outside the die); drc, on 50 of the die's
+247 windows, found five rules broken (V1 enclosure by M2 and M8 area at the
+rail via stacks, V8 spacing beside them, M7 width, V1 corner spacing; 7,236
+markers); mutants, goals and faults passed, and record is open
+until a run with --record. Its verdict was SIGNOFF FAIL, also for the stale
+pending rows of the checks that passed, which the list no longer carries;
+total power in its workload was 39.076 mW at TT (estimate: typical-only SRAM
+views). The ECO stage, views, routed scan flush, routed power and the sign-off of the final
+database were not reached. Every item not yet
 passed is in [signoff/pending](signoff/pending) with its figure or reason.
 
 Figures below come from a clean run of the CI gate on commit `950789c` (the
 same floorplan and placement flow as `163eecc` except the two fixes for the
 router markers), from run 06 (a clean clone through `make signoff`, stages
-rebuilt by their content stamps after each fix, ending on the flow of
-`950789c`), and, for power, from run 02 on commit `684f8d3` (the RTL differs
+rebuilt by their content stamps after each fix, routed on the flow of
+`950789c`, and judged by the sign-off configuration of `7f7729f`), and, for
+power, from run 02 on commit `684f8d3` (the RTL differs
 only in the SRAM wrappers' structure). Later commits change only documents,
 records and the two floorplan fixes; [runs/](runs/index.rst) gives the
 details.
@@ -69,7 +76,8 @@ details.
 | detailed routing | no marker | 3 markers after 64 iterations, 287,330 um | run 06 |
 | setup / hold, signoff, routed, func | 0 ps | +64.7 ps SS; +16.4 ps SS, +2.8 ps FF | run 06, sign-off on the routed database before ECO |
 | port registers from the mean, routed, slow / fast | 30 ps | 26.3 / 20.1 ps (flow's own figure); sign-off clocks passed | run 06 |
-| DRC, IR drop, routed power ratios, final database | sign-off | not reached | |
+| DRC (sign-off deck, 50 of 247 windows) | no marker | 7,236 markers in 5 rules | run 06, sign-off on the routed database before ECO |
+| routed power ratios, scan flush, final database's sign-off | sign-off | not reached | |
 
 Power figures rest on the typical-only SRAM views and placement parasitics, so
 they are estimates. Timing after the tree and at global route is the flow's
