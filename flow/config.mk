@@ -48,6 +48,10 @@ export PRE_CTS_TCL = flow/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+# repair_design (placement and global route) keeps slews a quarter under the limit, since the
+# estimated parasitics read low on long nets: run 06 met every slew at global route and routed
+# 64 pins over 0.32 ns, the worst 0.417 ns on the scan_en net
+export SLEW_MARGIN = 25
 export POST_CTS_TCL = flow/cts.tcl
 export CTS_SDC_FILE = $(FLOW_SDC)
 

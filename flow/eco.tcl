@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -82,7 +83,7 @@ dict for {name terms} [net_pins $block] {
   }
   incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $rerouted nets to route again"
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added (fill not counted), $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

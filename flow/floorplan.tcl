@@ -77,6 +77,41 @@ proc put_macro {inst x y orient} {
 # so channels are widened and macros moved until they hold one
 set halo $::env(MACRO_ROWS_HALO_X)
 
+# true when no M9 strap covers the macro's M4 supply stripes in part: pdngen drops the via stack
+# of a strap that overhangs the stripes' end once its arrays are held to six columns (PDN-0195,
+# 55 stacks on the one VDD strap over the coupling store), and a stack over a short overlap
+# has an M4 pad 96 nm tall and under 481 nm wide, which the deck's M4.W.3 does not allow
+proc whole_straps {block inst x} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set inset Inf
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set inset [expr {min($inset, [$box xMin], [$master getWidth] - [$box xMax])}]
+      }
+    }
+  }
+  set x0 [expr {double($x + $inset) / $dbu}]
+  set x1 [expr {double($x + [$master getWidth] - $inset) / $dbu}]
+  set origin [expr {double([[$block getCoreArea] xMin]) / $dbu + $::m9_offset}]
+  set half [expr {$::m9_width / 2}]
+  foreach shift [list 0.0 [expr {$::m9_pitch / 2}]] {
+    for {set k [expr {int(floor(($x0 - $origin - $shift) / $::m9_pitch)) - 1}]} {$k <= int(ceil(($x1 - $origin - $shift) / $::m9_pitch)) + 1} {incr k} {
+      set centre [expr {$origin + $shift + $k * $::m9_pitch}]
+      set low [expr {$centre - $half}]
+      set high [expr {$centre + $half}]
+      if {$high > $x0 && $low < $x1 && ($low < $x0 || $high > $x1)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # configuration stores in the northwest corner, pins east toward the merge engine
 set pin_channel [expr {round(6.0 * $dbu)}]
 set x [$core xMin]
@@ -84,7 +119,10 @@ set west ""
 foreach pattern {*u_raw0* *u_raw1* *u_cinv*} {
   set inst [find_macro $pattern]
   set width [[$inst getMaster] getWidth]
-  while {$west ne "" && !([holds_straps $block $west $x $halo] && [holds_straps $block $x [expr {$x + $width}] 0.05])} {
+  # on the site grid first, where put_macro will put it, so that the tests below see its real place
+  set x [expr {[$core xMin] + ($x - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+  while {!([whole_straps $block $inst $x] && ($west eq "" || ([holds_straps $block $west $x $halo] && \
+    [holds_straps $block $x [expr {$x + $width}] 0.05])))} {
     incr x $site_width
   }
   put_macro $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MY

@@ -16,4 +16,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: M4 supply stripes up to the M9 straps that cross them
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6

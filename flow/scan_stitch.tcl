@@ -87,6 +87,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # the port was tied low, possibly behind a port buffer: the last flop takes the tie's place
   set load [$block findBTerm "scan_out\[$chain\]"]
+  set load_is_port 1
   set net [$load getNet]
   while {1} {
     set driver ""
@@ -102,14 +103,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
     set load [$driver findITerm A]
+    set load_is_port 0
     set net [$load getNet]
   }
   $load disconnect
-  $load connect $previous
   if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
+  # a port that the tie drove directly got no port buffer; it gets one here, at the port, so
+  # that the chain's last flop drives no port wire of its own
+  if {$load_is_port} {
+    set port $load
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    if {$port_net eq "NULL"} {
+      error "scan_out\[$chain\]: the tie's net is still there"
+    }
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $port_net
+    set load [$buffer findITerm A]
+    puts "scan: scan_out\[$chain\] gets the port buffer [$buffer getName]"
+  }
+  $load connect $previous
   puts "scan: chain $chain has $length flops"
 }
 puts "scan: [dict size $groups] clock groups"
