@@ -512,6 +512,18 @@ flop is an ``SDFHx1``, which has only a QN output, so the chains invert. All
 flops share one clock edge, so no lockup latch is needed. In functional mode
 (``func``) ``scan_en`` is held at 0.
 
+The tree builder's tree is then adjusted by the flow's clock-tree script: each
+SRAM's gate moves up the free-running trunk to the buffer that puts its macro's
+clock at the registers' mean arrival, and each gate, leaf buffer or group of
+port registers far from the mean moves to a trunk buffer near it. A pin that
+lies behind a clock gate never moves to the trunk, since the trunk would clock
+its registers past that gate's enable, and a move stands only if it brings its
+port registers nearer the mean. Port registers are those that meet a
+functional port; the scan ports are left out, since ``scan_en`` is held at 0
+in ``func``. Counted in, the chain heads once made the script move stage gates
+of the lanes and the merge engine off their unit's root gate, which the
+sign-off's equivalence check found (868 registers' next states differed).
+
 Power and gating plan
 =====================
 
@@ -626,7 +638,14 @@ of each net gets no row, since its rails would have no via stack. Without these,
 three-beam design found no path from the eastern column's pins (run record
 *Clock tree and scan stitch rebuilt for three beams*).
 
-Macros meet the core edge flush, to avoid short rows without taps. The three
+Macros meet the core's north edge flush, to avoid short rows without taps.
+No M9 strap may cover a westerly macro's M4 supply stripes in part: the grid's
+via arrays over a macro are held to six columns (the deck's M7.W.2 allows
+640 nm of M7), and pdngen then drops the stack of a strap that overhangs the
+stripes' end, while a short overlap gives an M4 pad 96 nm tall that M4.W.3
+forbids. ``u_raw0`` therefore stands 0.972 um east of the core edge, inside its
+1 um row halo, and ``u_cinv`` one site further east than the channels alone
+need. The three
 stores take 41.8 um of width and the bank columns 33.4 um, each plus channels,
 out of the 117.7 um west of the keep-out. The stores are 42.0 um tall and the
 bank columns 43.2 um, which leaves about 61 um of height for the south band.
@@ -659,6 +678,15 @@ and no power wiring is added on M2 to M7. The straps are M8 (horizontal) and M9
 (vertical) over the whole die, joined to the M1 rails by via stacks under each
 M9 strap and to each macro's M4 supply stripes by via stacks from above. The
 block's supply pins are on M9.
+
+The rail stacks are drawn by the flow, since pdngen does not stack from an
+18 nm rail. Their V1 sits on an M2 pad of 38 nm, 10 nm beyond the cut at each
+end (the deck wants more than 5 nm at one end), and their V8 on an M8 pad of
+100 x 76 nm (the deck's minimum M8 area is 7,520 nm2). A stack under an M8
+strap of its own net ends in the strap, whose via arrays to M9 carry it, since
+its own V8 would stand closer than 57 nm to theirs. A KLayout run of the deck
+on the floorplan's grid, macros empty, found only rules that the sign-off
+counts as stock (M5.W.2, M8 width and spacing, V-to-metal alignment).
 
 Static IR drop must be at most 3% per rail, which is 21 mV at 0.7 V. The block
 is flat, so the whole 21 mV belongs to its one level. With M9 pairs every

@@ -132,9 +132,25 @@ while {[llength $nets]} {
   }
 }
 
+# the clock gate, if any, that the pin's clock passes through: a pin behind a gate stays on its
+# branch, since a trunk tap would clock it past the gate's enable
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # with a reach, the tap near the pin whose arrival is within 15 ps of the target, since the wire
 # to a far tap adds its own delay; without one, the latest tap ahead of the target
 proc hang {iterm target taps reach} {
+  if {[set gate [gate_above $iterm]] ne ""} {
+    return ""
+  }
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   foreach tap $taps {
@@ -158,8 +174,24 @@ proc hang {iterm target taps reach} {
   return [format "%s, %.1f ps from its target" [[lindex $tap 2] getName] [expr {[lindex $tap 1] - $target}]]
 }
 
+# mean offset of some register clock pins from the registers' mean arrival at the start of the moves,
+# at the slow corner, in seconds: the same midway latency as the port budgets' measure, taken only
+# at these pins (the whole measure takes over a minute)
+proc group_offset {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set latency [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    lappend offsets [expr {[dict get $latency clk slow] - $::port_mean}]
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
 lassign [::clock_arrival::measure clk] name latencies means
 set mean [dict get $means slow]
+set ::port_mean $mean
 set mean_ui [sta::time_sta_ui $mean]
 
 # an sram gate and its macro pin add about 150 ps at the slow corner, so each gate moves up the
@@ -168,9 +200,46 @@ foreach {inst_name net_name} $::sram_clock_pins {
   set gate [driver_of [$block findNet $net_name]]
   set gate_name [$gate getName]
   set target [expr {[late_arrival $gate_name/CLK] - ([late_arrival $inst_name/clk] - $mean_ui)}]
-  puts "clock tree: $gate_name on [hang [$gate findITerm CLK] $target $taps 0]"
+  set moved [hang [$gate findITerm CLK] $target $taps 0]
+  set above [gate_above [$gate findITerm CLK]]
+  puts "clock tree: $gate_name [expr {$moved ne "" ? "on $moved" : $above ne "" ? "stays behind the clock gate $above" : "stays, no tap ahead of its target"}]"
 }
 
+# hangs a gate's, buffer's or register's clock input on a tap that brings its port registers nearer
+# the mean; returns the tap (empty if none) and the group's offset in seconds
+proc hang_group {iterm pin pins taps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set before [group_offset $pins]
+  set original [$iterm getNet]
+  set target [expr {[late_arrival $pin] - [sta::time_sta_ui $before]}]
+  # a nearer tap first; the wider reaches serve a branch, such as the input registers',
+  # whose taps within 60 um all arrive too late; a move stands only if the group then lies
+  # nearer the mean, since the wire to a far tap adds a delay that the tap's arrival leaves out
+  # (four collector registers went from 16.8 to 48.6 ps)
+  set moved ""
+  set after $before
+  foreach reach {60 120 200} {
+    set moved [hang $iterm $target $taps [expr {$reach * $dbu}]]
+    if {$moved eq ""} {
+      continue
+    }
+    set after [group_offset $pins]
+    if {abs($after) < abs($before)} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $original
+    set moved ""
+    set after $before
+  }
+  set above [gate_above $iterm]
+  puts [format "clock tree: %s, %.1f ps from the mean, %s" [get_full_name $pin] [sta::time_sta_ui $before] \
+    [expr {$moved ne "" ? [format "now on %s; the group %.1f ps from the mean" $moved [sta::time_sta_ui $after]] : \
+      $above ne "" ? "stays behind the clock gate $above" : "stays, no nearer tap brings it closer"}]]
+  return [list $moved $after]
+}
+
+set again {}
 # port registers at the mean: a gate or leaf buffer whose branch holds port registers, or an
 # ungated port register, moves to the tap near it that puts them there
 set port_registers [port_registers]
@@ -240,21 +309,20 @@ dict for {key members} $groups {
     set hangs [lmap member $members {list [[sta::sta_to_db_inst [[lindex $member 0] instance]] findITerm CLK] \
       [lindex $member 0]}]
   }
+  set pins [lmap member $members {lindex $member 0}]
   foreach entry $hangs {
     lassign $entry iterm pin
-    set target [expr {[late_arrival $pin] - [sta::time_sta_ui $offset]}]
-    # a nearer tap first; the wider reaches serve a branch, such as the input registers',
-    # whose taps within 60 um all arrive too late
-    set moved ""
-    foreach reach {60 120 200} {
-      set moved [hang $iterm $target $taps [expr {$reach * $dbu}]]
-      if {$moved ne ""} {
-        break
-      }
+    if {abs([lindex [hang_group $iterm $pin $pins $taps] 1]) > 20e-12} {
+      lappend again [list $iterm $pin $pins]
     }
-    puts [format "clock tree: %s, %.1f ps from the mean, %s" [get_full_name $pin] [sta::time_sta_ui $offset] \
-      [expr {$moved eq "" ? "stays, no tap near it" : "now on $moved"}]]
   }
+}
+
+# a second round for groups still over 20 ps away: the pin's arrival now holds the wire from its
+# tap, so the new target allows for it
+foreach entry $again {
+  lassign $entry iterm pin pins
+  hang_group $iterm $pin $pins $taps
 }
 
 estimate_parasitics -placement

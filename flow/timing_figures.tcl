@@ -10,16 +10,26 @@ proc report_slack {stage} {
 }
 
 # registers on port paths; scan_en is held in the functional mode, so it starts none
+# registers that meet a port in the func mode: the scan ports are left out, since with scan_en
+# held at 0 scan_in reaches no register's next state and scan_out shows no functional register
+# (counted in, the chain heads made the clock tree move clock gates nested under a unit's root
+# gate onto the trunk, past the root gate's enable)
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne "scan_en"} {
+    if {[get_full_name $port] ne "scan_en" && ![string match scan_in* [get_full_name $port]]} {
       lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
     }
   }
   set registers {}
   foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
     dict set registers [get_full_name $inst] 1
   }
   return $registers
