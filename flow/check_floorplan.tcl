@@ -190,19 +190,22 @@ foreach inst [$block getInsts] {
       set facing "pins away from the edges"
     }
   }
-  set gaps {}
-  foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
-    [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]] {
-    if {$gap > 0 && $gap < $row_height} {
-      lappend gaps 0
-    } else {
-      lappend gaps $gap
-    }
-  }
+  # a gap of one to four rows between a macro and the core edge is a sliver if it holds a row,
+  # since such short rows get no taps; a gap inside the macro's row halo holds none
   set sliver 0
-  foreach gap $gaps {
-    if {$gap > 0 && $gap < 4 * $row_height} {
-      set sliver 1
+  foreach {gap x0 y0 x1 y1} [list \
+    [expr {[$box xMin] - [$core xMin]}] [$core xMin] [$box yMin] [$box xMin] [$box yMax] \
+    [expr {[$box yMin] - [$core yMin]}] [$box xMin] [$core yMin] [$box xMax] [$box yMin] \
+    [expr {[$core xMax] - [$box xMax]}] [$box xMax] [$box yMin] [$core xMax] [$box yMax] \
+    [expr {[$core yMax] - [$box yMax]}] [$box xMin] [$box yMax] [$box xMax] [$core yMax]] {
+    if {$gap < $row_height || $gap >= 4 * $row_height} {
+      continue
+    }
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r xMin] < $x1 && [$r xMax] > $x0 && [$r yMin] < $y1 && [$r yMax] > $y0} {
+        set sliver 1
+      }
     }
   }
   figure "$name" "[$inst getOrient] pins $sides" "R0 or MY, pins inward" \
