@@ -243,23 +243,31 @@ set again {}
 # port registers at the mean: a gate or leaf buffer whose branch holds port registers, or an
 # ungated port register, moves to the tap near it that puts them there
 set port_registers [port_registers]
-set groups {}
-dict for {pin corners} $latencies {
-  if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
-    continue
-  }
-  set offset [expr {[dict get $corners slow] - $mean}]
-  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
-  set key [$net getName]
-  while {[set driver [driver_of $net]] ne ""} {
-    if {[string match ICG* [[$driver getMaster] getName]] || [string match clkleaf_* [$driver getName]]} {
-      set key [$driver getName]
-      break
+
+# port registers by the gate, leaf or port buffer, or else the net, that their clock leaves the
+# trunk through: {key {{pin offset} ...}}
+proc port_groups {latencies mean port_registers} {
+  set groups {}
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
     }
-    set net [[$driver findITerm A] getNet]
+    set offset [expr {[dict get $corners slow] - $mean}]
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    set key [$net getName]
+    while {[set driver [driver_of $net]] ne ""} {
+      if {[string match ICG* [[$driver getMaster] getName]] || [string match clkleaf_* [$driver getName]] || \
+        [string match clkport_* [$driver getName]]} {
+        set key [$driver getName]
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict lappend groups $key [list $pin $offset]
   }
-  dict lappend groups $key [list $pin $offset]
+  return $groups
 }
+set groups [port_groups $latencies $mean $port_registers]
 dict for {key members} $groups {
   set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
   if {abs($offset) < 12e-12} {
@@ -323,6 +331,31 @@ dict for {key members} $groups {
 foreach entry $again {
   lassign $entry iterm pin pins
   hang_group $iterm $pin $pins $taps
+}
+
+# a last round over every group as it now stands, since the moves of other branches change a
+# group's load and the mean (rst_q ended 44.2 ps from the mean without it)
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name latencies means
+set ::port_mean [dict get $means slow]
+dict for {key members} [port_groups $latencies $::port_mean $port_registers] {
+  set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  if {abs($offset) <= 20e-12} {
+    continue
+  }
+  set pins [lmap member $members {lindex $member 0}]
+  set gate [$block findInst $key]
+  if {$gate ne "NULL"} {
+    set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+    hang_group [$gate findITerm $input] [get_pins $key/$input] $pins $taps
+  } elseif {[llength $members] <= 4} {
+    foreach pin $pins {
+      hang_group [[sta::sta_to_db_inst [$pin instance]] findITerm CLK] $pin $pins $taps
+    }
+  } else {
+    puts [format "clock tree: %d port registers on %s, %.1f ps from the mean, stay" [llength $members] $key \
+      [sta::time_sta_ui $offset]]
+  }
 }
 
 estimate_parasitics -placement

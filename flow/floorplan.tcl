@@ -79,8 +79,10 @@ set halo $::env(MACRO_ROWS_HALO_X)
 
 # true when no M9 strap covers the macro's M4 supply stripes in part: pdngen drops the via stack
 # of a strap that overhangs the stripes' end once its arrays are held to six columns (PDN-0195,
-# 55 stacks on the one VDD strap over the coupling store), and a stack over a short overlap
-# has an M4 pad 96 nm tall and under 481 nm wide, which the deck's M4.W.3 does not allow
+# 55 stacks on the one VDD strap over the coupling store); the first macro stays flush with the
+# core edge, since moved off it, it left its pin channel too narrow for a strap of each net, so
+# without rows (run 07: its clock buffer stood 42 um from its clock pin), and its one short
+# overlap loses its stacks after the grid is built (rail_stacks.tcl)
 proc whole_straps {block inst x} {
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
@@ -121,8 +123,8 @@ foreach pattern {*u_raw0* *u_raw1* *u_cinv*} {
   set width [[$inst getMaster] getWidth]
   # on the site grid first, where put_macro will put it, so that the tests below see its real place
   set x [expr {[$core xMin] + ($x - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
-  while {!([whole_straps $block $inst $x] && ($west eq "" || ([holds_straps $block $west $x $halo] && \
-    [holds_straps $block $x [expr {$x + $width}] 0.05])))} {
+  while {$west ne "" && !([holds_straps $block $west $x $halo] && [holds_straps $block $x [expr {$x + $width}] 0.05] && \
+    [whole_straps $block $inst $x])} {
     incr x $site_width
   }
   put_macro $inst $x [expr {[$core yMax] - [[$inst getMaster] getHeight]}] MY

@@ -98,3 +98,42 @@ foreach net_name {VDD VSS} {
   }
   puts "power grid: $stacks via stacks from the $net_name rails to M9, $ending of them ending in an M8 strap"
 }
+
+# a macro-grid stack where an M9 strap overlaps the macro's M4 supply stripes for less than 481 nm
+# has an M4 pad 96 nm tall and as short as the overlap, which the deck's M4.W.3 forbids (a width
+# of an even multiple of 48 nm, under 481 nm); such stacks go, and the straps that cross the
+# macro in full carry its supply
+set dropped 0
+foreach net_name {VDD VSS} {
+  set short {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+        continue
+      }
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "M4" && [$shape getDX] < 481} {
+          lappend short [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach area $short {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts "power grid: $dropped vias of macro stacks over short strap overlaps removed"
