@@ -104,6 +104,7 @@ foreach net_name {VDD VSS} {
 # of an even multiple of 48 nm, under 481 nm); such stacks go, and the straps that cross the
 # macro in full carry its supply
 set dropped 0
+set patches 0
 foreach net_name {VDD VSS} {
   set short {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -118,22 +119,25 @@ foreach net_name {VDD VSS} {
       }
     }
   }
+  # the stack's vias, and the minimum-area patches (DRCFILL) that pdngen adds on its middle layers
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia]} {
+      set patch [expr {![$box isVia] && [$box getWireShapeType] eq "DRCFILL"}]
+      if {![$box isVia] && !$patch} {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach area $short {
         lassign $area x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && (!$patch || ([$box xMin] >= $x0 - 100 && \
+          [$box xMax] <= $x1 + 100 && [$box yMin] >= $y0 - 100 && [$box yMax] <= $y1 + 100))} {
           odb::dbSBox_destroy $box
-          incr dropped
+          incr [expr {$patch ? "patches" : "dropped"}]
           break
         }
       }
     }
   }
 }
-puts "power grid: $dropped vias of macro stacks over short strap overlaps removed"
+puts "power grid: $dropped vias and $patches patches of macro stacks over short strap overlaps removed"
