@@ -76,7 +76,9 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/
 	rm -f $(ECO_RESULTS)/6_final.*
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
 
+# the variant's own log folder, which its GDS step writes into (tee failed without it)
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(WORK)/logs/asap7/bfc/eco $(WORK)/reports/asap7/bfc/eco
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # hand-off views of the final database
