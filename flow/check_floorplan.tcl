@@ -115,16 +115,20 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  foreach box [$wire getGeometry] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] ne "ROUTING"} {
+  # each point of the routed path, on its layer (a dbWire has no shape list in Tcl: decoded here;
+  # opcodes 4 and 5 are the path's points, 12 its end)
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode != 4 && $opcode != 5} {
       continue
     }
-    if {[$layer getRoutingLevel] > $top_level} {
+    set layer [$decoder getLayer]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
       incr high
     }
-    if {[overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+    lassign [$decoder getPoint] x y
+    if {[overlap [list $x $y $x $y] $keepout]} {
       incr inside
     }
   }
