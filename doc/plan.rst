@@ -638,14 +638,17 @@ of each net gets no row, since its rails would have no via stack. Without these,
 three-beam design found no path from the eastern column's pins (run record
 *Clock tree and scan stitch rebuilt for three beams*).
 
-Macros meet the core's north edge flush, to avoid short rows without taps.
-No M9 strap may cover a westerly macro's M4 supply stripes in part: the grid's
+Macros meet the core edge flush, to avoid short rows without taps. The grid's
 via arrays over a macro are held to six columns (the deck's M7.W.2 allows
-640 nm of M7), and pdngen then drops the stack of a strap that overhangs the
-stripes' end, while a short overlap gives an M4 pad 96 nm tall that M4.W.3
-forbids. ``u_raw0`` therefore stands 0.972 um east of the core edge, inside its
-1 um row halo, and ``u_cinv`` one site further east than the channels alone
-need. The three
+640 nm of M7), and pdngen then drops the stack of a strap that overhangs a
+macro's supply stripes at their end, while a short overlap gives an M4 pad
+96 nm tall that M4.W.3 forbids. ``u_raw1`` and ``u_cinv`` therefore stand
+where no M9 strap covers their stripes in part (``u_cinv`` one site further
+east than the channels alone need), and the grid script removes the stacks
+over ``u_raw0``'s one short overlap, whose supply the straps that cross it in
+full carry. Moved off the core edge instead (run record *Sign-off pass*),
+``u_raw0`` left its pin channel without rows and its clock buffer 42 um from
+its clock pin. The three
 stores take 41.8 um of width and the bank columns 33.4 um, each plus channels,
 out of the 117.7 um west of the keep-out. The stores are 42.0 um tall and the
 bank columns 43.2 um, which leaves about 61 um of height for the south band.

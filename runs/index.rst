@@ -100,3 +100,13 @@ without taps.
      - 3 router markers; 7,236 deck markers in 5 rules (50 of 247 windows)
      - 50,342 placed, 8,100 + 146 hold buffers
      - 11,355 with macros, placed
+   * - `07 <07-signoff-pass.rst>`_ three beams, whole make signoff
+     - 57e0306
+     - GDS and the whole sign-off with --record
+     - +109.7 routed (sign-off)
+     - 0
+     - +22.4 slow, +6.0 fast routed (sign-off)
+     - 0
+     - 0 router markers; no deck marker in a judged rule (50 of 247 windows)
+     - 50,365 placed, 5,174 + 517 hold buffers
+     - 12,139 with macros, routed

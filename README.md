@@ -9,7 +9,7 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Layout after global route (run 06): macros dark grey, keep-out hatched, flops coloured by unit](runs/06-first-full-pass-grt.png)
+![Layout after global route (run 07): macros dark grey, keep-out hatched, flops coloured by unit](runs/07-signoff-pass-grt.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
@@ -19,69 +19,58 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
-are complete at full size, and the RTL is frozen (below). The first full pass
-of the three-beam design (run 06) routed it: detailed routing ended with
-three router markers, all floorplan faults that commit `163eecc` addresses
-(not yet routed). The sign-off, run on that routed database before the ECO
-stage (`-D variant=base`), passed slack in both modes at every corner (setup
-+64.7 ps at SS, hold +2.8 ps at FF), gatesim (the bench on the routed
-netlist), clocks, sdc, constrained, exceptions, crossings, corners,
-parasitics, power, ir, grid, placement, macros, antenna, structure, lvs
-(traced; the kit has no deck) and size; it failed equiv and rtl (the same
-1,732 registers' next states) and electrical (max slew on the scan_en net,
-unbuffered scan_out ports); its routing check found the same three markers as
-the router (no open, short or wire outside the die); drc, on 50 of the die's
-247 windows, found five rules broken (V1 enclosure by M2 and M8 area at the
-rail via stacks, V8 spacing beside them, M7 width, V1 corner spacing; 7,236
-markers); mutants, goals and faults passed, and record is open
-until a run with --record. Its verdict was SIGNOFF FAIL, also for the stale
-pending rows of the checks that passed, which the list no longer carries;
-total power in its workload was 39.076 mW at TT (estimate: typical-only SRAM
-views). The ECO stage, views, routed scan flush, routed power and the sign-off of the final
-database were not reached. Every item not yet
-passed is in [signoff/pending](signoff/pending) with its figure or reason.
+are complete at full size, and the RTL is frozen (below). One clean
+`make signoff` (run 07, [runs/07-signoff-pass.rst](runs/07-signoff-pass.rst))
+built the three-beam design from a clean clone to GDS, with no router marker
+and nothing for the ECO stage to repair, and ran the whole sign-off in both
+modes with `--record`. 23 checks passed, among them slack at every corner in
+both modes (func setup +109.7 ps at SS, hold +6.0 ps at FF), equiv and rtl,
+electrical, routing, drc (on 50 of the die's 247 windows), lvs (traced; the
+kit has no deck), gatesim, bench, coverage, mutants, crossings, power and ir.
+The one failure is clocks: port registers lie up to 55.2 ps from the mean
+clock arrival at SS, where the sign-off allows 45.2 ps and the requirements
+30 ps. The project's own checks passed on the final database: check-final
+(SLVT 9.29%), the scan flush of all eight chains, the four-state reset check,
+and the routed power ratios (estimates). Every item not yet passed is in
+[signoff/pending](signoff/pending) with its figure.
 
-Figures below come from a clean run of the CI gate on commit `950789c` (the
-same floorplan and placement flow as `163eecc` except the two fixes for the
-router markers), from run 06 (a clean clone through `make signoff`, stages
-rebuilt by their content stamps after each fix, routed on the flow of
-`950789c`, and judged by the sign-off configuration of `7f7729f`), and, for
-power, from run 02 on commit `684f8d3` (the RTL differs
-only in the SRAM wrappers' structure). Later commits change only documents,
-records and the two floorplan fixes; [runs/](runs/index.rst) gives the
-details.
+Run 07 was built by the flow of `92e8e96` (the stages' inputs are the same at
+`6d5cf04`), and its own checks ran at `6ead18d`. Later commits put `u_raw0`
+back at the core edge and add a last round to the clock-tree script
+(`913d64b`, `919a4fc`); they are not routed. The table gives run 07's
+figures unless it names another run; [runs/](runs/index.rst) has the details.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 9 cycles a frame | 9 | bench, test=workload |
 | latency, first input beat to first output beat | 30 cycles | 25 | bench, test=workload |
 | merge fills the shadow bank after the marker | 2,048 cycles | 359 (first frame with new weights) | bench, test=workload |
-| bit-exact against the model | every beat | ten runs, 69,630 cycles | signoff bench |
+| bit-exact against the model | every beat | ten runs, 69,630 cycles; also on the routed netlist | signoff bench, gatesim (run 07) |
 | coverage, lines and branches | 90% | 100% and 100% | signoff coverage, in CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +123.8 ps | CI on 950789c |
-| synthesized / placed cells | about 50,000 placed | 51,665 / 50,342 | CI on 950789c |
-| starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | CI on 950789c |
-| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | CI on 950789c |
-| SLVT share of logic cells | 25% | 10.25% placed | CI on 950789c |
-| idle power / full load at TT (estimate) | 15% | 4.9% (1.29 of 26.09 mW) | runs/02 |
-| one beam / full load at TT (estimate) | 60% | 46.6% | runs/02 |
-| flops behind clock gates | 90% | 98.7% | runs/02 |
-| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, on the placed netlist | make scan-flush on 24fd3d1 |
-| setup / hold after the clock tree, slow; hold, fast | 0 ps | +6.0 / +24.2 ps; +14.3 ps | run 06 |
-| setup / hold at global route, slow; hold, fast | 0 ps | +5.1 / +27.6 ps; +14.6 ps | run 06 |
-| global route overflow | 0 | 0 on M1 to M7 | run 06 |
-| port registers from the mean arrival, slow / fast | 30 ps | 29.7 / 24.4 ps at global route | run 06 |
-| clock-pin slew at TT | 60 ps | 48.6 ps registers, 42.7 ps macros, after the tree | run 06 |
-| detailed routing | no marker | 3 markers after 64 iterations, 287,330 um | run 06 |
-| setup / hold, signoff, routed, func | 0 ps | +64.7 ps SS; +16.4 ps SS, +2.8 ps FF | run 06, sign-off on the routed database before ECO |
-| port registers from the mean, routed, slow / fast | 30 ps | 26.3 / 20.1 ps (flow's own figure); sign-off clocks passed | run 06 |
-| DRC (sign-off deck, 50 of 247 windows) | no marker | 7,236 markers in 5 rules | run 06, sign-off on the routed database before ECO |
-| routed power ratios, scan flush, final database's sign-off | sign-off | not reached | |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +152.1 ps | run 07 |
+| synthesized / placed cells | about 50,000 placed | 51,665 / 50,365 | run 07 |
+| starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | run 07 |
+| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | run 07 |
+| SLVT share of logic cells | 25% | 9.29% on the final database | run 07, check-final |
+| idle power / full load at TT (estimate) | 15% | 7.8% (2.356 of 30.066 mW), routed | run 07, make power |
+| one beam / full load at TT (estimate) | 60% | 48.4% (14.551 mW), routed | run 07, make power |
+| flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | run 07, make power |
+| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 07, make scan-flush |
+| setup / hold after the clock tree, slow; hold, fast | 0 ps | +93.7 / -45.7 ps; -39.8 ps (hold met at global route) | run 07 |
+| setup / hold at global route, slow; hold, fast | 0 ps | +71.4 / +28.9 ps; +12.6 ps | run 07 |
+| global route overflow | 0 | 0 on M1 to M7 (376,633 um) | run 07 |
+| detailed routing | no marker | 0 markers after 6 iterations, 287,402 um | run 07 |
+| setup / hold, sign-off, func, routed | 0 ps | +109.7 ps SS; +22.4 ps SS, +6.0 ps FF | run 07, sign-off |
+| port registers from the mean arrival, routed | 30 ps | **55.2 ps SS**, 41.8 ps TT, 35.3 ps FF (missed) | run 07, sign-off clocks |
+| clock-pin slew at TT, routed | 60 ps | 36.8 ps | run 07, sign-off clocks |
+| max slew, routed | 320 ps | 284 ps | run 07, sign-off electrical |
+| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 07, sign-off drc |
+| total power in the sign-off's workload at TT (estimate) | | 38.708 mW | run 07, sign-off power |
 
-Power figures rest on the typical-only SRAM views and placement parasitics, so
-they are estimates. Timing after the tree and at global route is the flow's
-own (estimated parasitics), not the sign-off's.
+Power figures rest on the typical-only SRAM views, so they are estimates, and
+so are slack figures of paths through the macros. Timing after the tree and at
+global route is the flow's own (estimated parasitics), not the sign-off's.
 
 ## RTL freeze
 
@@ -97,42 +86,42 @@ section Outline).
 Done: the specification with its floorplan and clocking, the interface, the
 review table with both reviews and the three-beam review, the model, the
 three-beam RTL at full size, the bench with ten runs, the constraints by mode,
-the flow's stages from synthesis to GDS with its CI gates (run as far as
-detailed routing on the three-beam design), coverage in CI, and RTL freeze.
+the flow from synthesis to GDS with its ECO stage and CI gates, coverage in
+CI, RTL freeze, and one clean `make signoff` of the whole design with its
+record (run 07).
 
-Open: a routed database without router markers (the fixes of `163eecc`
-are not routed yet), the ECO stage, the views, the routed scan flush, the
-routed power measurement, check-final on the final database, and a complete
-sign-off in both modes of the final database (`make signoff`). Run 06 fixed
-what stopped run 05: every macro's M4 pin centres now lie on M4 tracks (all
-pins had been 12 nm off, DRT-0419), rows end 4 um before each macro's pin
-edge so that the router can leave the pins, and a row piece between macros
-that holds no M9 strap of each net is left out. The input registers now have
-a clock buffer of their own, hung on the tap that puts them at the mean.
-Legalization after repair at the clock tree, global route and ECO may move a
-cell 250 rows, since hold buffers for pins at the top of the narrow store
-channels found no site within the default 100. Detailed routing (2 h 24 min
-on eight threads, most of it in its first three iterations) ended with three
-markers: M4 spacing between each upper bank's rd_out[0] and the bank below
-it, stacked flush, and M3 spacing between out_err and the keep-out's routing
-obstruction. Commit `163eecc` leaves 0.528 um between the stacked banks and
-keeps the east pins 1 um below the keep-out.
+Open:
 
-Failures the sign-off found on the routed database of run 06, not yet
-answered:
+* Port registers up to 55.2 ps from the mean clock arrival at SS on the final
+  database (sign-off clocks, bar 45.2 ps; requirement 30 ps at every corner:
+  41.8 ps TT, 35.3 ps FF). The worst are the collector's input registers and
+  the reset register; the clock-tree script moves each group to the trunk
+  buffer that brings it nearest the mean, and keeps a move only if it helps,
+  but the trunk buffers near the collector all arrive late. An earlier branch
+  for those registers has not been tried.
+* `913d64b` and `919a4fc` are not routed. Run 07 stood `u_raw0` 0.972 um off
+  the core edge, which left its pin channel without rows and its clock buffer
+  42 um from the clock pin (83.2 ps of slew at TT after the tree, 36.8 ps at
+  the worst routed pin, which passed). Those commits put it back and remove
+  the grid's stacks over its short strap overlap instead; with them the
+  clock tree, on this session's placement, gave 43.6 ps of macro clock slew
+  and port registers 39.0 / 26.6 ps, and took 35 minutes.
+* drc runs on 50 of the die's 247 windows, as the sign-off draws them; the
+  rest of the die was not checked.
 
-* equiv and rtl: 1,732 of 8,082 registers' next states differ from the
-  synthesised netlist and the RTL (first the merge multiplier's `im_carry_q`
-  bits), compared with scan_en = 0, while the bench passes on the same routed
-  netlist (gatesim). The cause has not been read.
-* electrical: max slew over 0.32 ns on 64 pins at SS, the worst on the scan_en
-  net's SE pins (0.417 ns); the seven scan_out ports meet logic with no
-  buffer. The flow leaves scan_en free and repairs nothing on it.
+The run 06 failures were read and fixed before run 07: the rail via stacks
+broke four deck rules (M2 and M8 pads now large enough, a stack under an M8
+strap of its own net ends in it), the macro via arrays broke M7.W.2 (held to
+six columns), the tie-driven scan_out ports had no buffer, routed slews
+exceeded the limit (25% slew margin in repair_design), and equiv and rtl
+found a real fault: the clock-tree script, counting scan chain heads as port
+registers, had moved stage gates nested under a unit's root gate onto the
+trunk, past the root gate's enable (868 registers on this session's
+placement; the bench had not shown it). The script now keeps every pin behind
+a clock gate on its branch and leaves the scan ports out.
 
-The clock tree now adds 8,100 hold buffers (5,525 in run 05). The ECO stage
-copies the routed database unchanged when it finds nothing to repair; on run
-06 it found the 64 slew violations and was rerouting 680 nets when the
-session ended.
+The clock tree adds about 5,200 hold buffers, most on scan paths, since the
+flow leaves scan_en free so that shift paths get hold repair.
 
 Mutants that survive the default draw, each argued not to change any output,
 and none excluded:
@@ -156,8 +145,8 @@ Each check below was seen to fail on a bad input before it was trusted.
 |---|---|---|
 | four-state reset check (Icarus) | `make xcheck` | out_valid left out of the reset (tests/faults, also a `[[fault]]` of the sign-off) |
 | vector regeneration | `make cases-check` | a committed meta file with one line added |
-| floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings |
-| the same with the SLVT share and chains through hold buffers, on the final database | `make check-final` | a copy of a global-route database with a third of the cells swapped to SLVT (39.21%) |
+| floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings; a copy of a placed database with a ten-site row in the gap beside a macro |
+| the same with the SLVT share and chains through hold buffers, on the final database | `make check-final` | a copy of a global-route database with a third of the cells swapped to SLVT (39.21%); its routed-wire scan, copied with M5 as the top layer, counted 1,639 path points above it on run 07's final database |
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
