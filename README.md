@@ -19,15 +19,18 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
-are complete at full size, and the RTL is frozen (below). One clean
-`make signoff` (run 07, [runs/07-signoff-pass.rst](runs/07-signoff-pass.rst))
-built the three-beam design from a clean clone to GDS, with no router marker
+are complete at full size, and the RTL is frozen (below). Run 07
+([runs/07-signoff-pass.rst](runs/07-signoff-pass.rst)) took the three-beam
+design through `make signoff` in a clean clone to GDS, with no router marker
 and nothing for the ECO stage to repair, and ran the whole sign-off in both
-modes with `--record`. 23 checks passed, among them slack at every corner in
-both modes (func setup +109.7 ps at SS, hold +6.0 ps at FF), equiv and rtl,
-electrical, routing, drc (on 50 of the die's 247 windows), lvs (traced; the
-kit has no deck), gatesim, bench, coverage, mutants, crossings, power and ir.
-The one failure is clocks: port registers lie up to 55.2 ps from the mean
+modes with `--record`; after a fix to the ECO variant's GDS step, its last
+steps were made one by one, as the record says. 23 checks passed, among them
+slack at every corner in both modes (func setup +109.7 ps at SS, hold +6.0 ps
+at FF), lvs (traced; the kit has no deck), gatesim, bench, coverage, mutants,
+crossings, power and ir. equiv, rtl, electrical, routing and drc (on 50 of the
+die's 247 windows) passed every item and failed only for their stale pending
+rows of run 06; with the new list, an `--only` run passed equiv, rtl,
+electrical, routing and record (drc was not run again). The one failure is clocks: port registers lie up to 55.2 ps from the mean
 clock arrival at SS, where the sign-off allows 45.2 ps and the requirements
 30 ps. The project's own checks passed on the final database: check-final
 (SLVT 9.29%), the scan flush of all eight chains, the four-state reset check,
