@@ -53,3 +53,9 @@ max = 30
 [[goal]]
 figure = "bench_merge_cycles"
 max = 2048
+
+# outline fixed at RTL freeze: 187.164 x 124.740 um (1.5:1, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 23346
+max = 23347
