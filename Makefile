@@ -11,17 +11,17 @@ CHECK_ODB ?= 3_place.odb
 INPUTS = $(WORK)/inputs
 STAMPS = $(WORK)/stamps
 
-# PRE_GLOBAL_ROUTE_TCL is given here rather than in flow/config.mk, whose every edit reruns
-# synthesis through the content stamps
+# PRE_GLOBAL_ROUTE_TCL and PRE_GLOBAL_PLACE_SKIP_IO_TCL are given here rather than in
+# flow/config.mk, whose every edit reruns synthesis through the content stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	PRE_GLOBAL_ROUTE_TCL=flow/global_route_prepare.tcl \
+	PRE_GLOBAL_ROUTE_TCL=flow/global_route_prepare.tcl PRE_GLOBAL_PLACE_SKIP_IO_TCL=flow/regions.tcl \
 	FLOW_RTL='$(addprefix $(INPUTS)/,$(RTL_FILES))' FLOW_SDC=$(INPUTS)/$(FLOW_SDC_SOURCE)
 
 # a stage reruns when the content of its inputs changes, not their dates
 SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/setup.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rail_stacks.tcl
-PLACE_INPUTS = flow/pins.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_INPUTS = flow/regions.tcl flow/pins.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/cts.tcl flow/timing_figures.tcl
 ROUTE_INPUTS = flow/global_route_prepare.tcl flow/global_route.tcl flow/detail_route.tcl flow/timing_figures.tcl
 FINISH_INPUTS = flow/final.tcl flow/final_report.tcl flow/timing_figures.tcl

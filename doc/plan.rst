@@ -514,11 +514,16 @@ flops share one clock edge, so no lockup latch is needed. In functional mode
 
 The tree builder's tree is then adjusted by the flow's clock-tree script: each
 SRAM's gate moves up the free-running trunk to the buffer that puts its macro's
-clock at the registers' mean arrival, and each gate, leaf buffer or group of
-port registers far from the mean moves to a trunk buffer near it. A pin that
+clock at the registers' mean arrival. The ungated port registers of each side
+stand in their column at the pins and get one leaf buffer of their own
+(``clkport_input``, ``clkport_output``) beside them. Its input is tried on the
+twelve trunk taps within 120 um whose arrival lies nearest the one that puts
+the group at the mean, and stays on the tap that brings the group nearest the
+mean at both the slow and the fast corner. Each other gate, leaf buffer or
+group of port registers far from the mean then moves to a trunk buffer near it. A pin that
 lies behind a clock gate never moves to the trunk, since the trunk would clock
 its registers past that gate's enable, and a move stands only if it brings its
-port registers nearer the mean. Port registers are those that meet a
+port registers nearer the mean at both corners. Port registers are those that meet a
 functional port; the scan ports are left out, since ``scan_en`` is held at 0
 in ``func``. Counted in, the chain heads once made the script move stage gates
 of the lanes and the merge engine off their unit's root gate, which the
@@ -596,9 +601,30 @@ Placement
 ---------
 
 The sample path runs west to east through the south band. The input register
-and collector sit at the west edge, the lanes in the centre and the output
-stage at the east edge below the keep-out. The north band, west of the
-keep-out, holds the configuration stores and the merge engine.
+stands in a column at the west pins with the collector beside it, the lanes
+take the centre and the east, and the output register stands in a column at
+the east pins below the keep-out. The merge engine takes the band above it,
+below the stores and the bank columns that it reads and writes. At about
+3,100 um2 of cells it is 38% of the logic and several times the gap that the
+north band leaves between ``u_cinv`` and the western bank column, so the
+configuration and weight registers take that gap and the channels between
+the macros instead.
+
+Global placement holds the merge engine and the collector in fences
+(``flow/regions.tcl``). A logic cell belongs to a unit when every register
+that its output reaches through logic is that unit's, since synthesis is
+flat and only registers keep their unit's name. The merge engine's fence
+runs from the west edge as far east as its cells need at 55%, between a
+quarter of the core height and 1 um below the macros; the collector's lies at
+the west end of the band below it. The fences are removed after global
+placement, so that the tree and the repairs can put buffers beside their
+loads. Each port register and its port buffer are then placed beside their
+pin, which gives the input register and ``rst_q`` one column at the west edge
+and the output register one at the east edge. The global placer counts a hard
+placement blockage into every fence (1,667 um2 of fixed cells in a fence that
+held none), so the keep-out's blockage is lifted for the global placements
+and put back after them. The keep-out has no rows, so no cell lands in it
+meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -665,12 +691,18 @@ Pins
      - placement
    * - west
      - ``in_*`` (66 pins)
-     - beside the input register in the south band
+     - along the south band, from 2 um above the core edge to 1 um below the
+       merge engine's fence, beside the input register column
    * - east
      - ``out_*`` (67 pins)
-     - below the keep-out, the topmost at least 1 um below it, about 1.1 um a pin
+     - from 2 um above the core edge to 10 um above the foot of the merge
+       engine's fence, beside the output register column, well below the
+       keep-out
    * - south
-     - ``clk``, ``rst_n``, ``scan_*`` (19 pins)
+     - ``rst_n``
+     - within the 2 um to 6 um from the core's west edge, beside ``rst_q``
+   * - south
+     - ``clk``, ``scan_*`` (18 pins)
      - anywhere along the edge
 
 Layers and power grid

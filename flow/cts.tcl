@@ -175,23 +175,30 @@ proc hang {iterm target taps reach} {
 }
 
 # mean offset of some register clock pins from the registers' mean arrival at the start of the moves,
-# at the slow corner, in seconds: the same midway latency as the port budgets' measure, taken only
-# at these pins (the whole measure takes over a minute)
-proc group_offset {pins} {
+# at each corner, in seconds: the same midway latency as the port budgets' measure, taken only at
+# these pins (the whole measure takes over a minute)
+proc group_offsets {pins} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set offsets {}
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     set latency [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
-    lappend offsets [expr {[dict get $latency clk slow] - $::port_mean}]
+    dict for {corner time} [dict get $latency clk] {
+      dict lappend offsets $corner [expr {$time - [dict get $::port_means $corner]}]
+    }
   }
-  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  return [dict map {corner values} $offsets {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# the larger of the group's offsets at the two corners
+proc group_error {offsets} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 }
 
 lassign [::clock_arrival::measure clk] name latencies means
 set mean [dict get $means slow]
-set ::port_mean $mean
+set ::port_means $means
 set mean_ui [sta::time_sta_ui $mean]
 
 # an sram gate and its macro pin add about 150 ps at the slow corner, so each gate moves up the
@@ -209,13 +216,13 @@ foreach {inst_name net_name} $::sram_clock_pins {
 # the mean; returns the tap (empty if none) and the group's offset in seconds
 proc hang_group {iterm pin pins taps} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set before [group_offset $pins]
+  set before [group_offsets $pins]
   set original [$iterm getNet]
-  set target [expr {[late_arrival $pin] - [sta::time_sta_ui $before]}]
-  # a nearer tap first; the wider reaches serve a branch, such as the input registers',
-  # whose taps within 60 um all arrive too late; a move stands only if the group then lies
-  # nearer the mean, since the wire to a far tap adds a delay that the tap's arrival leaves out
-  # (four collector registers went from 16.8 to 48.6 ps)
+  set target [expr {[late_arrival $pin] - [sta::time_sta_ui [dict get $before slow]]}]
+  # a nearer tap first; the wider reaches serve a branch whose taps nearby all arrive too late;
+  # a move stands only if the group then lies nearer the mean at both corners, since the wire to
+  # a far tap adds a delay that the tap's arrival leaves out (four collector registers went from
+  # 16.8 to 48.6 ps)
   set moved ""
   set after $before
   foreach reach {60 120 200} {
@@ -223,8 +230,8 @@ proc hang_group {iterm pin pins taps} {
     if {$moved eq ""} {
       continue
     }
-    set after [group_offset $pins]
-    if {abs($after) < abs($before)} {
+    set after [group_offsets $pins]
+    if {[group_error $after] < [group_error $before]} {
       break
     }
     $iterm disconnect
@@ -233,11 +240,93 @@ proc hang_group {iterm pin pins taps} {
     set after $before
   }
   set above [gate_above $iterm]
-  puts [format "clock tree: %s, %.1f ps from the mean, %s" [get_full_name $pin] [sta::time_sta_ui $before] \
-    [expr {$moved ne "" ? [format "now on %s; the group %.1f ps from the mean" $moved [sta::time_sta_ui $after]] : \
+  puts [format "clock tree: %s, %.1f / %.1f ps from the mean, %s" [get_full_name $pin] \
+    [sta::time_sta_ui [dict get $before slow]] [sta::time_sta_ui [dict get $before fast]] \
+    [expr {$moved ne "" ? [format "now on %s; the group %.1f / %.1f ps from the mean" $moved \
+      [sta::time_sta_ui [dict get $after slow]] [sta::time_sta_ui [dict get $after fast]]] : \
       $above ne "" ? "stays behind the clock gate $above" : "stays, no nearer tap brings it closer"}]]
-  return [list $moved $after]
+  return [list $moved [group_error $after]]
 }
+
+# the clock input of a gate or buffer whose branch holds port registers goes to the tap that brings
+# them nearest the mean at both corners: tried in turn are the twelve taps within 120 um whose
+# arrival lies nearest the one that puts them at the mean at the slow corner
+proc best_tap {input pins taps} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$input getInst] getLocation] x y
+  set name [[$input getInst] getName]/[[$input getMTerm] getName]
+  set offsets [group_offsets $pins]
+  set target [expr {[late_arrival $name] - [sta::time_sta_ui [dict get $offsets slow]]}]
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap tap_name arrival tap_net tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= 120 * $dbu && $tap_net ne [$input getNet]} {
+      lappend ranked [list [expr {abs($arrival - $target)}] $tap]
+    }
+  }
+  set before $offsets
+  set best [list [group_error $offsets] [$input getNet] $offsets]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+    set tap [lindex $entry 1]
+    $input disconnect
+    $input connect [lindex $tap 2]
+    set offsets [group_offsets $pins]
+    if {[group_error $offsets] < [lindex $best 0]} {
+      set best [list [group_error $offsets] [lindex $tap 2] $offsets]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  puts [format "clock tree: %s, %d port registers %.1f / %.1f ps from the mean, on %s, now %.1f / %.1f ps" $name \
+    [llength $pins] [sta::time_sta_ui [dict get $before slow]] [sta::time_sta_ui [dict get $before fast]] \
+    [[lindex $best 1] getName] [sta::time_sta_ui [dict get [lindex $best 2] slow]] \
+    [sta::time_sta_ui [dict get [lindex $best 2] fast]]]
+  return [lindex $best 0]
+}
+
+# the ungated port registers of each side stand together in their column: they get one leaf buffer
+# of their own, whose input goes to the trunk tap that brings them nearest the mean at both corners
+proc hang_side {name cells taps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set iterms {}
+  foreach cell $cells {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if {[gate_above $iterm] eq ""} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms] < 2} {
+    return
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+
+  # gathered on the net that holds most of them, then buffered
+  set nets {}
+  foreach iterm $iterms {
+    dict incr nets [[$iterm getNet] getName]
+  }
+  set net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $nets] 0]]
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list $centre_x $centre_y] -buffer_name clkport_$name -net_name clkportnet_$name
+  set buffer [driver_of [[lindex $iterms 0] getNet]]
+  best_tap [$buffer findITerm A] $pins $taps
+}
+
+set inputs [get_ports {in_valid in_sym in_data* rst_n}]
+hang_side input [get_fanout -from $inputs -endpoints_only -only_cells -flat] $taps
+hang_side output [get_fanin -to [get_ports out_*] -startpoints_only -only_cells -flat] $taps
 
 set again {}
 # port registers at the mean: a gate or leaf buffer whose branch holds port registers, or an
@@ -318,6 +407,10 @@ dict for {key members} $groups {
       [lindex $member 0]}]
   }
   set pins [lmap member $members {lindex $member 0}]
+  if {$gate ne "NULL"} {
+    best_tap [lindex $hangs 0 0] $pins $taps
+    continue
+  }
   foreach entry $hangs {
     lassign $entry iterm pin
     if {abs([lindex [hang_group $iterm $pin $pins $taps] 1]) > 20e-12} {
@@ -337,8 +430,8 @@ foreach entry $again {
 # group's load and the mean (rst_q ended 44.2 ps from the mean without it)
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] name latencies means
-set ::port_mean [dict get $means slow]
-dict for {key members} [port_groups $latencies $::port_mean $port_registers] {
+set ::port_means $means
+dict for {key members} [port_groups $latencies [dict get $means slow] $port_registers] {
   set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
   if {abs($offset) <= 20e-12} {
     continue
@@ -347,7 +440,7 @@ dict for {key members} [port_groups $latencies $::port_mean $port_registers] {
   set gate [$block findInst $key]
   if {$gate ne "NULL"} {
     set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
-    hang_group [$gate findITerm $input] [get_pins $key/$input] $pins $taps
+    best_tap [$gate findITerm $input] $pins $taps
   } elseif {[llength $members] <= 4} {
     foreach pin $pins {
       hang_group [[sta::sta_to_db_inst [$pin instance]] findITerm CLK] $pin $pins $taps

@@ -1,8 +1,4 @@
-source [file dirname [info script]]/setup.tcl
-
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-lassign [keepout_box $block] keepout_x0 keepout_y0
 
 # samples west, beams east below the keep-out, clock, reset and scan south
 set west {}
@@ -21,9 +17,18 @@ foreach bterm [$block getBTerms] {
     lappend south $name
   }
 }
-set_io_pin_constraint -pin_names $west -region left:*
-# the topmost east pin stays 1 um below the keep-out, whose routing obstruction its M3
-# shape met at 13 nm (router spacing marker on out_err in run 06)
-set_io_pin_constraint -pin_names $east -region right:0-[expr {double($keepout_y0) / $dbu - 1.0}]
+
+# the sample path keeps the south band below the merge engine's fence: samples at its west end,
+# the reset beside them on the south edge, beams at its east end
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [expr {double([[lindex [[$block findRegion merge] getBoundaries] 0] yMin]) / $dbu}]
+set x0 [expr {double([$core xMin]) / $dbu}]
+set y0 [expr {double([$core yMin]) / $dbu}]
+set reset [lsearch -exact $south rst_n]
+set south [lreplace $south $reset $reset]
+set_io_pin_constraint -pin_names $west -region left:[expr {$y0 + 2.0}]-[expr {$band - 1.0}]
+set_io_pin_constraint -pin_names rst_n -region bottom:[expr {$x0 + 2.0}]-[expr {$x0 + 6.0}]
+set_io_pin_constraint -pin_names $east -region right:[expr {$y0 + 2.0}]-[expr {$band + 10.0}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 puts "pins: [llength $west] west, [llength $east] east, [llength $south] south"
