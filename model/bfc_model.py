@@ -342,7 +342,11 @@ class BfcModel:
     concerned (pin cycle + 1), the done cycle for merge_done and swap, the
     load cycle for row8_load, and the output cycle for output (the frame's
     beat with beams 0 and 1) and output_b (the second beat, beam 2, at
-    three beams).
+    three beams). A merge that swaps also logs one shadow_write for each row
+    of the shadow bank, in the order of the writes, at its done cycle. Each
+    of these writes has its access after the merge's marker and at or before
+    that cycle. An abandoned merge logs none, since the rows it wrote are
+    not defined.
     """
 
     def __init__(self, beams=3):
@@ -702,6 +706,9 @@ class BfcModel:
                                for j in range(ANTENNAS)]
                               for beam in range(self.beams)]
         self.rows[shadow] = pack_bank_rows(self.banks[shadow])
+        for row in range(BANK_ROWS[self.beams]):
+            self.log.append((now, "shadow_write", {"marker_cycle": merge.marker_cycle, "bank": shadow, "row": row,
+                                                   "words": (self.rows[shadow][0][row], self.rows[shadow][1][row])}))
         self.bank_sel = shadow
         self.en_active = self.en_pending
         self.swaps += 1

@@ -717,6 +717,29 @@ class ThreeBeamMergeTest(unittest.TestCase):
         beam2 = [merge_weights(weights[symbol], coupling, gains)[2][8:] for symbol in (0, 2)]
         self.assertNotEqual(beam2[0], beam2[1])
 
+    def test_shadow_writes_of_a_restarted_merge(self):
+        rng = random.Random(19)
+        stimulus, weights, coupling, gains = configured(rng, symbols=2, beams=3)
+        first = stimulus.frame(random_samples(rng), marker=True)
+        for _ in range(19):
+            stimulus.frame(random_samples(rng))
+        second = stimulus.frame(random_samples(rng), marker=True)
+        for _ in range(39):
+            stimulus.frame(random_samples(rng))
+        stimulus.idle(30)
+        model, _ = run(stimulus, beams=3)
+
+        writes = events(model, "shadow_write")
+        self.assertNotIn(first, [details["marker_cycle"] for _, details in writes])
+        last = [(cycle, details) for cycle, details in writes if details["marker_cycle"] == second]
+        swap = events(model, "swap")[-1]
+        self.assertEqual([details["row"] for _, details in last], list(range(9)))
+        self.assertEqual({cycle for cycle, _ in last}, {second + 352})
+        self.assertEqual({details["bank"] for _, details in last}, {swap[1]["bank_sel"]})
+        rows = pack_bank_rows(merge_weights(weights[1], coupling, gains))
+        self.assertEqual([details["words"] for _, details in last], [(rows[0][k], rows[1][k]) for k in range(9)])
+        self.assertEqual({unknown for _, details in last for _, unknown in details["words"]}, {0})
+
     def test_merge_extremes(self):
         extreme = (-32768, -32768)
         raw = [[MOST_NEGATIVE_WEIGHT] * 16, [(2047, 2047)] * 16,
