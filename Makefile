@@ -128,7 +128,7 @@ ci:
 
 # a clean rebuild to GDS, the project's own scripts, then the whole sign-off, whose figures go to
 # runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
-OWN_CHECKS = check-final scan-flush xcheck power
+OWN_CHECKS = check-final scan-flush xcheck internal-check power
 
 signoff: views
 	@status=0; for check in $(OWN_CHECKS); do \

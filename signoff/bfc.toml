@@ -44,3 +44,13 @@ workload = "test=workload"
 patch = "tests/faults/out_valid_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/lane1_operand_gate_open.patch"
+command = "make internal-check"
+says = "INTERNAL CHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/gain_steps_survive_restart.patch"
+command = "make internal-check"
+says = "INTERNAL CHECK FAIL"

@@ -18,10 +18,11 @@ step() {
   fi
 }
 
-# model, vectors and four-state reset check
+# model, vectors, four-state reset check and the rules inside the block
 step model make --no-print-directory model-test
 step cases make --no-print-directory cases-check
 step xcheck make --no-print-directory xcheck
+step internal make --no-print-directory internal-check
 
 # bench, coverage and mutants by the sign-off command
 step function signoff run signoff/bfc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
