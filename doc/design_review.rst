@@ -46,7 +46,8 @@ with the reference model.
      - Every control register is reset, data registers are not, and the
        registered reset forces open every gate that covers a reset register.
      - ``test=reset``, four-state Icarus simulation in which no control output
-       is unknown after reset
+       is unknown after reset, the internal-rules bench, which holds every
+       gate over a reset register open while ``rst_q`` is high
    * - R3
      - After a one-cycle slip, slot 8 carried a sample beat that was decoded
        as a header, giving a mode word and a spurious commit that later

@@ -111,6 +111,15 @@ Open:
   and port registers 39.0 / 26.6 ps, and took 35 minutes.
 * drc runs on 50 of the die's 247 windows, as the sign-off draws them; the
   rest of the die was not checked.
+* The specification keeps data registers through a reset, but the RTL opens
+  nearly every clock gate while `rst_q` is high, those over data registers
+  alone included (lane operands, multiplier stages and accumulators, the
+  collector's sample banks, the merge's raw weight register and gain stages).
+  Those registers therefore load whatever their inputs hold in reset cycles
+  (lane 0's operands changed in 14 of the 23 reset cycles of `test=reset`,
+  in a probe of the RTL at `870309e`).
+  No output depends on them before a fresh load. The RTL is frozen, so
+  neither the enables nor the specification has been changed.
 
 The run 06 failures were read and fixed before run 07: the rail via stacks
 broke four deck rules (M2 and M8 pads now large enough, a stack under an M8
@@ -126,14 +135,25 @@ a clock gate on its branch and leaves the scan ports out.
 The clock tree adds about 5,200 hold buffers, most on scan paths, since the
 flow leaves scan_en free so that shift paths get hold repair.
 
-Mutants that survive the default draw, each argued not to change any output,
-and none excluded:
+Three mutants survive the sign-off's default draw (`signoff run
+signoff/bfc.toml --only lock,design,bench,mutants` at `870309e`: 29 of 30 and
+18 of 20 caught, the same three as before). None changes an output, so no
+bench at the pins can catch them, and the sign-off's proof of that does not
+finish on this design. None is excluded.
 
-| mutant | change | why no pin shows it |
-|---|---|---|
-| 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes |
-| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load |
-| 93 | merge gain stage not cleared by reset or a restarting marker | leftover products end within about 12 cycles and can only reach the shadow bank, which the next merge rewrites in full at least 60 cycles after its marker, and no beam is enabled after reset until such a merge has swapped |
+| mutant | change | why no pin shows it | own check |
+|---|---|---|---|
+| 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes | caught by `make internal-check` in all ten runs (lane 1 loads its operands in the ninth slot and after the last frame) |
+| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load | none; the gate covers data registers alone, which the specification keeps through a reset, so the mutant meets the specification |
+| 93 | merge gain stage not cleared by reset or a restarting marker | after a restart, and after a reset once the next marker opens the merge's root gate, the leftover gain steps write one stale row about 19 cycles after the marker; that merge writes the same row again at least 60 cycles after its marker, and no swap comes in between | caught by `make internal-check` in `test=reset`, `test=merge_update` and `test=mixed` (a shadow-bank write that is not the model's next row) |
+
+The rules that catch 22 and 93 name signals inside the RTL. The sign-off's
+design check fails a bench that does so (`bind` included, item
+`bench/inside`), and its mutants check simulates each mutant on a flattened
+netlist, where such names do not exist. The sign-off gives no define or
+plusarg for a run on the RTL alone, so these rules stay in the project's own
+check, and the two mutants are `[[fault]]`s of the sign-off that this check
+must catch.
 
 The power ratios are measured in the longest steady stretch of each run
 without a running merge, since a real symbol spends under 1% of its cycles in
@@ -141,6 +161,16 @@ the merge and the bench's short symbols about 60%. With merges included, one
 beam read 56.8% on a synthesized three-beam netlist.
 
 ## The project's own checks
+
+The internal-rules bench (tb/bfc_internal_tb.sv) wraps the sign-off bench
+unchanged and repeats its ten runs on the RTL. Lane operands may load only
+in the steps of frames whose tag enables their beam, and the merge's
+multiplier operands only with coupling read data. The gain multiplier's
+operands may load only inside a merge. Every gate over a reset register must
+be open while `rst_q` is high. Each shadow-bank write of a merge that swaps
+must carry the row and words that the model gives, in the model's order, and
+no write may fall outside a merge. The generator writes these expectations
+for each run (tests/cases/*.internal).
 
 Each check below was seen to fail on a bad input before it was trusted.
 
@@ -155,15 +185,17 @@ Each check below was seen to fail on a bad input before it was trusted.
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
+| internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open |
+| model unit tests, shadow-bank writes | `make model-test` | a merge that logs eight of its nine row writes |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; SRAMs and clock gates behind wrappers |
-| tb/ | the self-checking bench, the four-state reset check, own macro and clock-gate models |
+| tb/ | the self-checking bench, the internal-rules bench around it, the four-state reset check, own macro and clock-gate models |
 | model/ | bit-exact, cycle-exact Python reference model and its unit tests |
-| tests/ | the vector generator, its generated vectors in tests/cases/, fault patches, CI script |
+| tests/ | the vector generator, its generated vectors and internal expectations in tests/cases/, fault patches, CI script |
 | constraints/ | SDC by mode: func (904.2 ps) and shift (10 ns), plus the flow's SDC |
 | flow/ | the make-driven Tcl flow: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
 | power/ | three-workload power ratios and the gated-flop share |
@@ -186,7 +218,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's unit tests, regenerates the vectors and compares them,
-the four-state reset check in Icarus, `signoff run signoff/bfc.toml --only
+the four-state reset check in Icarus, the internal-rules bench (`make
+internal-check`), `signoff run signoff/bfc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its own gates (unconstrained endpoints, SDC objects that match nothing,
 illegal macros, unconnected supplies), detailed placement, the floorplan and
@@ -196,6 +229,6 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
 `check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
 `make signoff`, which rebuilds everything to GDS, runs the project's own
-scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
-the others) and then the whole sign-off with `--record`, which writes
-runs/signoff.csv. Build output goes to build/.
+scripts (check-final, scan-flush, xcheck, internal-check, power; a failing
+one does not stop the others) and then the whole sign-off with `--record`,
+which writes runs/signoff.csv. Build output goes to build/.
