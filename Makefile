@@ -144,3 +144,21 @@ picture:
 	  openroad -no_init -exit flow/picture.tcl > build/picture/$(PICTURE_STAGE).log 2>&1
 	PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt PICTURE_PNG=build/picture/$(PICTURE_STAGE).png \
 	  $(PYTHON_EXE) flow/picture.py
+
+# figures for the top level from the final database and the sign-off's report, one corner a session;
+# it reads the files as they lie, so no stage is rebuilt
+INTEGRATION = build/integration
+INTEGRATION_RESULTS ?= $(ECO_RESULTS)
+INTEGRATION_SIGNOFF ?= build/signoff/bfc
+
+.PHONY: integration
+integration:
+	@mkdir -p $(INTEGRATION)
+	for part in layout clock_slow clock_typical clock_fast shift_slow shift_typical shift_fast; do \
+	  INTEGRATION_PART=$${part%_*} INTEGRATION_CORNER=$${part#*_} INTEGRATION_FIGURES=$(INTEGRATION)/$$part.txt \
+	  INTEGRATION_ODB=$(INTEGRATION_RESULTS)/6_final.odb INTEGRATION_SPEF=$(INTEGRATION_RESULTS)/6_final.spef \
+	  INTEGRATION_LIBS=$(INTEGRATION)/lib FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/integration_figures.tcl > $(INTEGRATION)/$$part.log 2>&1 \
+	    || { grep -v '^\[WARNING' $(INTEGRATION)/$$part.log | tail -5; exit 1; }; \
+	done
+	python3 flow/integration_tables.py --figures $(INTEGRATION) --signoff $(INTEGRATION_SIGNOFF) --out $(INTEGRATION)

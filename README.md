@@ -155,6 +155,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
+| integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line, a missing final database |
 
 ## Layout of the repository
 
@@ -194,7 +195,9 @@ scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
+`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, `integration`
+(the top level's figures in build/integration from the final database and the
+sign-off's report), and
 `make signoff`, which rebuilds everything to GDS, runs the project's own
 scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
 the others) and then the whole sign-off with `--record`, which writes
