@@ -255,17 +255,17 @@ def overlaps(box, area):
     return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
 
 
+def covers(box, area):
+    return box[0] <= area[0] and box[1] <= area[1] and box[2] >= area[2] and box[3] >= area[3]
+
+
 def keepout_section(layout):
     keepout = [float(value) for value in layout["keepout"][0]]
     die = [float(value) for value in layout["die"][0]]
     routing = [row[0] for row in layout["routing_layer"] if re.fullmatch(r"M\d+", row[0])]
-    blocked = []
-    for layer, *box in layout["routing_blockage"]:
-        box = [float(value) for value in box]
-        if box[0] <= keepout[0] and box[1] <= keepout[1] and box[2] >= keepout[2] and box[3] >= keepout[3]:
-            blocked.append(layer)
+    blocked = [layer for layer, *box in layout["routing_blockage"] if covers([float(value) for value in box], keepout)]
     placement = [kind for kind, *box in layout["placement_blockage"]
-                 if [float(value) for value in box][:2] <= keepout[:2] and kind == "hard"]
+                 if kind == "hard" and covers([float(value) for value in box], keepout)]
     if not placement:
         fail("the keep-out has no hard placement blockage")
     free = [layer for layer in routing if layer not in blocked]

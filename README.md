@@ -155,7 +155,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
-| integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line, a missing final database |
+| integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line or with a cut line, the keep-out's blockage made soft, a missing final database |
 
 ## Layout of the repository
 
