@@ -187,6 +187,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
 | internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open |
 | model unit tests, shadow-bank writes | `make model-test` | a merge that logs eight of its nine row writes |
+| integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line or with a cut line, the keep-out's blockage made soft, a missing final database |
 
 ## Layout of the repository
 
@@ -227,7 +228,9 @@ scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
+`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, `integration`
+(the top level's figures in build/integration from the final database and the
+sign-off's report), and
 `make signoff`, which rebuilds everything to GDS, runs the project's own
 scripts (check-final, scan-flush, xcheck, internal-check, power; a failing
 one does not stop the others) and then the whole sign-off with `--record`,
