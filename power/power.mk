@@ -1,6 +1,8 @@
 POWER_WORK = build/power
 POWER_RESULTS = build/flow/results/asap7/bfc/base
-POWER_MAKE = $(MAKE) --no-print-directory -f power/power.mk FLOW_HOME=$(FLOW_HOME)
+POWER_THREADS ?= 4
+POWER_MAKE = $(MAKE) --no-print-directory -f power/power.mk FLOW_HOME=$(FLOW_HOME) POWER_THREADS=$(POWER_THREADS) \
+	POWER_SIGNOFF_REPORT=$(POWER_SIGNOFF_REPORT)
 
 .PHONY: power-synth power-estimate power
 
@@ -12,24 +14,34 @@ power-synth: synth
 power-estimate: place
 	$(POWER_MAKE) power-check POWER_STAGE=estimate POWER_ODB=$(POWER_RESULTS)/3_place.odb POWER_PARASITICS=placement
 
-# routed database after the ECO stage, extracted parasitics
+# routed netlist after the ECO stage with its extracted parasitics
+# POWER_NETLIST and POWER_SPEF name another pair, and then no flow stage is made
 POWER_ROUTED = build/flow/results/asap7/bfc/eco
 
-power: eco
-	$(POWER_MAKE) power-check POWER_STAGE=routed POWER_ODB=$(POWER_ROUTED)/6_final.odb POWER_PARASITICS=$(POWER_ROUTED)/6_final.spef
+power: $(if $(POWER_NETLIST),,eco)
+	@test -z "$(POWER_NETLIST)" -o -n "$(POWER_SPEF)" || { echo "POWER_NETLIST needs POWER_SPEF"; exit 1; }
+	$(POWER_MAKE) power-check POWER_STAGE=routed \
+	  POWER_NETLIST=$(or $(POWER_NETLIST),$(POWER_ROUTED)/6_final.v) \
+	  POWER_PARASITICS=$(or $(POWER_SPEF),$(POWER_ROUTED)/6_final.spef)
 
 ifdef POWER_STAGE
 STAGE = $(POWER_WORK)/$(POWER_STAGE)
 MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-export POWER_ODB POWER_PARASITICS
+export POWER_ODB POWER_NETLIST POWER_PARASITICS
 
 .PHONY: power-check
 .DELETE_ON_ERROR:
 
+ifdef POWER_NETLIST
+$(STAGE)/bfc.v: $(POWER_NETLIST)
+	mkdir -p $(STAGE)
+	cp $< $@
+else
 $(STAGE)/bfc.v: $(POWER_ODB)
 	mkdir -p $(STAGE)
-	echo "read_db $(POWER_ODB); write_verilog $@" | openroad -no_init -no_splash -threads 4 > $(STAGE)/netlist.log 2>&1
+	echo "read_db $(POWER_ODB); write_verilog $@" | openroad -no_init -no_splash -threads $(POWER_THREADS) > $(STAGE)/netlist.log 2>&1
 	test -s $@
+endif
 
 # the kit models are named for the RVT cells, so each flavour gets a renamed copy
 $(STAGE)/cells.v: power/cells.v
@@ -43,14 +55,19 @@ $(STAGE)/cells.v: power/cells.v
 
 $(STAGE)/sim/Vpower_tb: $(STAGE)/bfc.v $(STAGE)/cells.v tb/cells/ICGx1_ASAP7_75t_L.v $(wildcard tb/macros/*.v) tb/bfc_tb.sv power/power_tb.sv
 	verilator --binary --timing --trace-vcd --timescale 1ns/1ps --top-module power_tb \
-	  --trace-underscore --threads 1 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --trace-underscore --threads 1 --build-jobs $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Mdir $(STAGE)/sim $^ > $(STAGE)/verilator.log 2>&1
 
+# a steady window and a merge window of each run, as run.kind (idle has no merge)
+POWER_WINDOWS = workload.steady workload.merge idle.steady one_beam.steady one_beam.merge
+POWER_CASES = $(foreach run,workload idle one_beam,$(addprefix tests/cases/$(run),.stim .expect .meta))
+
 # verilator keeps dumping after the window, so the dump is cut at its end
-$(STAGE)/%.vcd: $(STAGE)/sim/Vpower_tb power/window.py tests/cases/workload.meta tests/cases/%.stim tests/cases/%.expect tests/cases/%.meta
-	window=$$(python3 power/window.py tests/cases/$*) || exit 1; \
+$(POWER_WINDOWS:%=$(STAGE)/%.vcd): $(STAGE)/%.vcd: $(STAGE)/sim/Vpower_tb power/window.py $(POWER_CASES)
+	run=$(basename $*); kind=$(subst .,,$(suffix $*)); \
+	window=$$(python3 power/window.py tests/cases/$$run $$kind) || exit 1; \
 	echo "$* window $$window"; \
-	$(STAGE)/sim/Vpower_tb +test=$* +period_ns=0.9042 +power_from=$${window% *} +power_to=$${window#* } \
+	$(STAGE)/sim/Vpower_tb +test=$$run +period_ns=0.9042 +power_from=$${window% *} +power_to=$${window#* } \
 	  +power_vcd=$(STAGE)/$*.all.vcd > $(STAGE)/$*.log 2>&1
 	grep -qx "BENCH PASS" $(STAGE)/$*.log && ! grep -q "BENCH FAIL" $(STAGE)/$*.log \
 	  || { echo "the bench fails on $(STAGE)/bfc.v, see $(STAGE)/$*.log"; exit 1; }
@@ -60,12 +77,22 @@ $(STAGE)/%.vcd: $(STAGE)/sim/Vpower_tb power/window.py tests/cases/workload.meta
 	  END { if (last != end) print "#" end }' $(STAGE)/$*.all.vcd > $@
 	rm $(STAGE)/$*.all.vcd
 
-$(STAGE)/power.rpt: $(STAGE)/workload.vcd $(STAGE)/idle.vcd $(STAGE)/one_beam.vcd power/measure.tcl power/gated_flops.tcl constraints/bfc_func.sdc
-	POWER_SDC=constraints/bfc_func.sdc POWER_SCOPE=power_tb/bench/dut \
-	POWER_VCDS="full $(STAGE)/workload.vcd idle $(STAGE)/idle.vcd one_beam $(STAGE)/one_beam.vcd" \
-	  openroad -no_init -no_splash -threads 4 -exit power/measure.tcl > $(STAGE)/measure.log 2>&1
+POWER_VCDS = full steady $(STAGE)/workload.steady.vcd full merge $(STAGE)/workload.merge.vcd \
+	idle steady $(STAGE)/idle.steady.vcd \
+	one_beam steady $(STAGE)/one_beam.steady.vcd one_beam merge $(STAGE)/one_beam.merge.vcd
+
+$(STAGE)/power.rpt: $(POWER_WINDOWS:%=$(STAGE)/%.vcd) power/measure.tcl power/gated_flops.tcl constraints/bfc_func.sdc
+	rm -rf $(STAGE)/instances
+	POWER_SDC=constraints/bfc_func.sdc POWER_SCOPE=power_tb/bench/dut POWER_VCDS="$(POWER_VCDS)" \
+	POWER_INSTANCES=$(STAGE)/instances \
+	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit power/measure.tcl > $(STAGE)/measure.log 2>&1 \
+	  || { grep "^Error" $(STAGE)/measure.log; echo "POWER FAIL, see $(STAGE)/measure.log"; exit 1; }
 	mv $(STAGE)/measure.log $@
 
+# the sign-off's own figure is compared when its report is given, since one left in build/ may be older
+POWER_SIGNOFF_REPORT ?=
+
 power-check: $(STAGE)/power.rpt
-	python3 power/ratios.py $<
+	python3 power/ratios.py --report $< --instances $(STAGE)/instances --cases tests/cases \
+	  --limits signoff/bfc.limits.toml $(if $(POWER_SIGNOFF_REPORT),--signoff $(POWER_SIGNOFF_REPORT)) --table $(STAGE)/power.rst
 endif

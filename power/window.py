@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-import os
 import sys
 
-# the merge runs from cycle m+2 to at most m+merge_cycles after a marker in pin
-# cycle m, under 1% of a 39,000-cycle symbol but most of the bench's 500-cycle
-# symbols, so the window is cut to the longest stretch of steady traffic without it
-MERGE_FIRST = 2
+# a marker at the pins in cycle m is taken in m+1, the merge is busy from m+2 to
+# m+352, and the swap's row-8 read loads its register at the end of m+354
+MERGE_FROM = 1
+MERGE_TO = 355
+MERGE_CYCLES = MERGE_TO - MERGE_FROM
+SYMBOL_CYCLES = 39000
+FRAME_CYCLES = 9
 SHORTEST = 150
 
 
@@ -19,49 +21,63 @@ def read_meta(path):
     return meta
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: window.py tests/cases/NAME")
-    case = sys.argv[1]
-
-    meta = read_meta(f"{case}.meta")
-    if "window_start" not in meta or "window_end" not in meta:
-        sys.exit(f"{case}.meta has no window_start and window_end")
-    start = meta["window_start"]
-    end = meta["window_end"]
-    workload = read_meta(os.path.join(os.path.dirname(case), "workload.meta"))
-    if "merge_cycles" not in workload:
-        sys.exit("the workload's meta file has no merge_cycles")
-    merge_last = workload["merge_cycles"]
-
-    markers = []
+def markers(case):
     with open(f"{case}.stim") as file:
         lines = [line for line in file if line.strip() and not line.startswith("//")]
-    for cycle, line in enumerate(lines):
-        word = int(line, 16)
-        if (word >> 64) & 7 == 7:
-            markers.append(cycle)
-    if end > len(lines):
-        sys.exit(f"{case}.meta window ends after the stimulus")
+    found = [cycle for cycle, line in enumerate(lines) if (int(line, 16) >> 64) & 7 == 7]
+    return found, len(lines)
 
-    # merge-free stretches
+
+# windows are [first, last) in pin cycles
+def windows(case):
+    meta = read_meta(f"{case}.meta")
+    if "window_start" not in meta or "window_end" not in meta:
+        raise ValueError(f"{case}.meta has no window_start and window_end")
+    start = meta["window_start"]
+    end = meta["window_end"]
+    found, cycles = markers(case)
+    if end > cycles:
+        raise ValueError(f"{case}.meta window ends after the stimulus")
+
+    merge = None
+    for marker in found:
+        if marker + MERGE_FROM >= start and marker + MERGE_TO <= end:
+            merge = (marker + MERGE_FROM, marker + MERGE_TO)
+            break
+
     busy = [False] * end
-    for marker in markers:
-        for cycle in range(marker + MERGE_FIRST, min(marker + merge_last + 1, end)):
+    for marker in found:
+        for cycle in range(marker + MERGE_FROM, min(marker + MERGE_TO, end)):
             busy[cycle] = True
-    best = (start, start)
+    steady = (start, start)
     first = None
     for cycle in range(start, end + 1):
         if cycle < end and not busy[cycle]:
             if first is None:
                 first = cycle
         elif first is not None:
-            if cycle - first > best[1] - best[0]:
-                best = (first, cycle)
+            if cycle - first > steady[1] - steady[0]:
+                steady = (first, cycle)
             first = None
-    if best[1] - best[0] < SHORTEST:
-        sys.exit(f"{case} has no {SHORTEST} cycles without a merge between cycles {start} and {end}")
-    print(best[0], best[1])
+    # whole frames only, since a part frame weights some slots twice
+    steady = (steady[0], steady[0] + (steady[1] - steady[0]) // FRAME_CYCLES * FRAME_CYCLES)
+    if steady[1] - steady[0] < SHORTEST:
+        raise ValueError(f"{case} has no {SHORTEST} cycles without a merge between cycles {start} and {end}")
+    return {"steady": steady, "merge": merge}
 
 
-main()
+def main():
+    if len(sys.argv) != 3 or sys.argv[2] not in ("steady", "merge"):
+        sys.exit("usage: window.py tests/cases/NAME steady|merge")
+    case, kind = sys.argv[1:]
+    try:
+        window = windows(case)[kind]
+    except (OSError, ValueError) as problem:
+        sys.exit(str(problem))
+    if window is None:
+        sys.exit(f"{case} has no whole merge between its window_start and window_end")
+    print(window[0], window[1])
+
+
+if __name__ == "__main__":
+    main()
