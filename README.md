@@ -56,8 +56,9 @@ figures unless it names another run; [runs/](runs/index.rst) has the details.
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | run 07 |
 | die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | run 07 |
 | SLVT share of logic cells | 25% | 9.29% on the final database | run 07, check-final |
-| idle power / full load at TT (estimate) | 15% | 7.8% (2.356 of 30.066 mW), routed | run 07, make power |
-| one beam / full load at TT (estimate) | 60% | 48.4% (14.551 mW), routed | run 07, make power |
+| full load at TT, merge at its share of a symbol (estimate) | | 29.509 mW (steady 29.390, merge window 42.511), routed | run 07, make power |
+| idle power / full load at TT (estimate) | 15% | 8.0% (2.351 of 29.509 mW), routed | run 07, make power |
+| one beam / full load at TT (estimate) | 60% | 48.8% (14.399 mW), routed | run 07, make power |
 | flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | run 07, make power |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 07, make scan-flush |
 | setup / hold after the clock tree, slow; hold, fast | 0 ps | +93.7 / -45.7 ps; -39.8 ps (hold met at global route) | run 07 |
@@ -69,7 +70,7 @@ figures unless it names another run; [runs/](runs/index.rst) has the details.
 | clock-pin slew at TT, routed | 60 ps | 36.8 ps | run 07, sign-off clocks |
 | max slew, routed | 320 ps | 284 ps | run 07, sign-off electrical |
 | DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 07, sign-off drc |
-| total power in the sign-off's workload at TT (estimate) | | 38.708 mW | run 07, sign-off power |
+| total power in the sign-off's workload at TT (estimate) | | 38.708 mW (18.708 mW Liberty, 20.0 mW macro allowance) | run 07, sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
 so are slack figures of paths through the macros. Timing after the tree and at
@@ -135,10 +136,25 @@ and none excluded:
 | 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load |
 | 93 | merge gain stage not cleared by reset or a restarting marker | leftover products end within about 12 cycles and can only reach the shadow bank, which the next merge rewrites in full at least 60 cycles after its marker, and no beam is enabled after reset until such a merge has swapped |
 
-The power ratios are measured in the longest steady stretch of each run
-without a running merge, since a real symbol spends under 1% of its cycles in
-the merge and the bench's short symbols about 60%. With merges included, one
-beam read 56.8% on a synthesized three-beam netlist.
+Power is measured in two windows of each run on the routed netlist. The
+steady window is the longest stretch of whole frames with no merge, and the
+merge window holds one whole merge under full traffic, from the cycle that takes
+the marker to the load of the row-8 register after the swap (354 cycles). The
+bench's symbols are about 500 cycles long, so a merge fills most of them, while
+a 39,000-cycle symbol spends 354 / 39,000 = 0.91% of its cycles in the merge.
+The merge window is therefore weighted 0.91% and the steady window 99.09%. The
+idle run has no marker and so no merge. `make power` writes the table, with each
+unit's share and both windows' figures, to build/power/routed/power.rst. An
+unnamed cell there belongs to a unit when every register, clock gate or macro
+that its output reaches through unnamed logic is that unit's, and is shared
+otherwise.
+
+The sign-off's power figure (38.708 mW in run 07) is measured differently.
+Its locked limits add 20.0 mW for the seven macros (macro_mw) to Liberty
+power, and its activity covers the whole test=workload run from reset on. In
+that run 62% of the cycles come before the first frame with beams on, and 67%
+of the rest lie in merges, so its Liberty part (18.708 mW) lies below full
+load here.
 
 ## The project's own checks
 
@@ -153,6 +169,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
+| routed power table, ratios and gated share | `make power` | the one-beam merge window's activity file missing; idle and full steady activity swapped (idle 1,082% of full load); an instance power file cut short |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
 
@@ -199,3 +216,7 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
 the others) and then the whole sign-off with `--record`, which writes
 runs/signoff.csv. Build output goes to build/.
+
+`make power POWER_NETLIST=X.v POWER_SPEF=X.spef` measures another routed
+netlist and makes no flow stage, and `POWER_SIGNOFF_REPORT=` naming a
+sign-off's report.json adds its figure to the table.
