@@ -81,19 +81,25 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(WORK)/logs/asap7/bfc/eco $(WORK)/reports/asap7/bfc/eco
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# hand-off views of the final database
+# hand-off views of the final database; views reads only that database, so it rebuilds no
+# stage, and make signoff runs the ECO stage ahead of it
 VIEWS ?= build/views
+FINAL = $(ECO_RESULTS)/6_final
+VIEW_RUN = $(ORFS) run ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
 
-views: eco
+views:
+	@for suffix in odb spef v gds; do test -s $(FINAL).$$suffix || { echo "views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bfc.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/bfc.v
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views \
-	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
+	cp $(FINAL).gds $(VIEWS)/bfc.gds
+	cp $(FINAL).v $(VIEWS)/bfc.v
+	cp $(FINAL).spef $(VIEWS)/bfc.spef
+	for mode in func shift; do \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
+	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
+	done
 	for corner in slow fast; do \
-	  cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/bfc_$$corner.spef; \
-	  $(ORFS) run RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner \
-	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) || exit 1; \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
+	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
 	done
 	ls -l $(VIEWS)
 
@@ -130,7 +136,8 @@ ci:
 # runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
 OWN_CHECKS = check-final scan-flush xcheck power
 
-signoff: views
+signoff: eco
+	$(MAKE) --no-print-directory views
 	@status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
