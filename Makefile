@@ -32,7 +32,7 @@ define restamp
 	else echo "$(1) inputs changed"; rm -f $(3); mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi
 endef
 
-.PHONY: inputs synth floorplan place ci-place cts route finish eco views scan-flush check-floorplan check-final early clean
+.PHONY: inputs synth floorplan place ci-place cts route finish eco views check-views scan-flush check-floorplan check-final early clean
 
 inputs:
 	@mkdir -p $(STAMPS)
@@ -81,8 +81,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(WORK)/logs/asap7/bfc/eco $(WORK)/reports/asap7/bfc/eco
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# hand-off views of the final database; views reads only that database, so it rebuilds no
-# stage, and make signoff runs the ECO stage ahead of it
+# hand-off views of the final database; views and check-views read only that database, so they
+# rebuild no stage, and make signoff runs the ECO stage ahead of them
 VIEWS ?= build/views
 FINAL = $(ECO_RESULTS)/6_final
 VIEW_RUN = $(ORFS) run ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
@@ -102,6 +102,23 @@ views:
 	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
 	done
 	ls -l $(VIEWS)
+
+# the views against the final database: outline and pins of LEF and GDS, and each Liberty's port
+# arcs against the block timed at that corner alone; CHECK_VIEWS names another set of views
+CHECK_VIEWS ?= $(VIEWS)
+CHECK_WORK = $(WORK)/check_views
+CHECK_TOLERANCE_PS ?= 5
+
+check-views:
+	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
+	@mkdir -p $(CHECK_WORK)
+	rm -f $(CHECK_WORK)/*
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views_$$corner VIEW_CORNER=$$corner \
+	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK)) || exit 1; \
+	done
+	$(PYTHON_EXE) flow/check_views.py --views $(CHECK_VIEWS) --block $(CHECK_WORK) \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --tolerance $(CHECK_TOLERANCE_PS)
 
 # scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
@@ -134,7 +151,7 @@ ci:
 
 # a clean rebuild to GDS, the project's own scripts, then the whole sign-off, whose figures go to
 # runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
-OWN_CHECKS = check-final scan-flush xcheck power
+OWN_CHECKS = check-views check-final scan-flush xcheck power
 
 signoff: eco
 	$(MAKE) --no-print-directory views

@@ -10,8 +10,9 @@ outside the block.
 Views
 =====
 
-``make views`` writes the hand-off views of the final database into
-build/views.
+``make views`` writes the hand-off views of the final database (the ECO
+stage's result) into build/views. It reads only that database and rebuilds no
+stage. ``make check-views`` compares the views with the database.
 
 .. list-table::
    :header-rows: 1
@@ -27,20 +28,62 @@ build/views.
      - pins on M4 and M5 at the die edges, supply pins on M9
    * - timing
      - ``bfc_slow.lib``, ``bfc_fast.lib``
-     - one Liberty file a corner, each written in a session of its own
+     - func mode, one corner loaded in each writing session
    * - netlist
      - ``bfc.v``
      - flat, with scan flops and clock gates
    * - parasitics
-     - ``bfc_slow.spef``, ``bfc_fast.spef``
-     - ASAP7 has one extraction rule set, so both are the same
+     - ``bfc.spef``
+     - ASAP7 has one extraction rule set, so one file serves both corners
    * - constraints
-     - ``bfc.sdc``
-     - the func mode as the flow ended with it
+     - ``bfc_func.sdc``, ``bfc_shift.sdc``
+     - each mode's constraints as read on the routed block at SS
 
-The constraints by mode are constraints/bfc_func.sdc (904.2 ps) and
+The written constraints give the port delays against the clock pin of the
+register nearest the block's mean clock arrival (``-reference_pin``), so they
+time the block on its own and cannot be applied at the top level as they
+stand. The source constraints are constraints/bfc_func.sdc (904.2 ps) and
 constraints/bfc_shift.sdc (10 ns). Both are written in ps and fF, as the ASAP7
 Liberty files are.
+
+Timing models
+-------------
+
+The Liberty files are written by ``write_timing_model`` from the func
+constraints with these changes, which the parent needs:
+
+* ``clk`` has no driving cell. The parent drives the pin from its own tree,
+  and a driving cell would add its delay (about 25 ps at SS, run 07) to every arc.
+* No port has a load. The pin capacitance and the output tables already hold
+  what the parent connects, and a load in the constraints would be counted
+  twice (5 fF on every pin).
+* The clock uncertainty is left out, since the parent applies its own to
+  ``clk``.
+
+Each data input keeps its BUFx4_ASAP7_75t_L driving cell, so the setup and
+hold arcs include its delay into the pin (about 25 ps at SS, run 07). A parent that
+times its own driver into the pin counts that delay twice, which is pessimistic
+for setup and optimistic for hold by the same amount.
+
+``write_timing_model`` leaves out the timing derates (5% on cells and nets,
+10% on the SRAM macros). The setup and hold arcs are therefore set again from
+the block's own derated slacks at each input, and the clock-to-output tables
+are scaled so that they give the block's derated arrival at 5 fF.
+``bfc_slow.lib`` carries the late arrival at the outputs, for setup at the
+parent. ``bfc_fast.lib`` carries the early arrival, for hold. The clock tree
+insertion delays on ``clk`` and the output transitions are as the model wrote
+them, without derates. ``scan_en`` has no arc, since the func mode holds it
+at 0.
+
+``make check-views`` times the routed block again at each corner alone, on the
+final database with its SPEF and from the same constraints, reads the slack
+at each port, and requires every arc of each Liberty file to
+lie within 5 ps of it. Setup and hold arcs are single values, and
+the clock-to-output table is read at the constraints' 5 fF, so an honest view
+differs only by rounding. A view written with the clock driver is off by about 20 ps
+(run 07), and one from the other corner by more. The check also requires the LEF
+and the GDS to give the database's outline and the same pin shapes on the same
+layers, and with them the same sides.
 
 Clock, reset and scan
 =====================

@@ -155,6 +155,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
+| hand-off views against the final database, port arcs within 5 ps | `make check-views` | a LEF copy with out_valid moved from the east edge to the north edge; a fast Liberty replaced by the slow one (450 arcs off, hold by up to 126 ps); the Liberty files as write_timing_model wrote them, without derates (33 ps off at SS) |
 
 ## Layout of the repository
 
@@ -193,9 +194,10 @@ illegal macros, unconnected supplies), detailed placement, the floorplan and
 scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
-`make signoff`, which rebuilds everything to GDS, runs the project's own
-scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
-the others) and then the whole sign-off with `--record`, which writes
+`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views, from the
+final database alone), `check-views`, `check-final`, `scan-flush`,
+`power-estimate`, `power`, `picture`, and `make signoff`, which rebuilds
+everything to GDS, writes the views, runs the project's own scripts
+(check-views, check-final, scan-flush, xcheck, power; a failing one does not
+stop the others) and then the whole sign-off with `--record`, which writes
 runs/signoff.csv. Build output goes to build/.
