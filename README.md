@@ -205,6 +205,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open |
 | model unit tests, shadow-bank writes | `make model-test` | a merge that logs eight of its nine row writes |
 | integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line or with a cut line, the keep-out's blockage made soft, a missing final database |
+| hand-off views against the final database, port arcs within 5 ps | `make check-views` | a LEF copy with out_valid moved from the east edge to the north edge; a fast Liberty replaced by the slow one (450 arcs off, hold by up to 126 ps); the Liberty files as write_timing_model wrote them, without derates (33 ps off at SS) |
 
 ## Layout of the repository
 
@@ -244,14 +245,15 @@ illegal macros, unconnected supplies), detailed placement, the floorplan and
 scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, `integration`
-(the top level's figures in build/integration from the final database and the
-sign-off's report), and
-`make signoff`, which rebuilds everything to GDS, runs the project's own
-scripts (check-final, scan-flush, xcheck, internal-check, power; a failing
-one does not stop the others) and then the whole sign-off with `--record`,
-which writes runs/signoff.csv. Build output goes to build/.
+`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views, from the
+final database alone), `check-views`, `check-final`, `scan-flush`,
+`power-estimate`, `power`, `picture`, `integration` (the top level's figures
+in build/integration from the final database and the sign-off's report), and
+`make signoff`, which rebuilds everything to GDS, writes the views, runs the
+project's own scripts (check-views, check-final, scan-flush, xcheck,
+internal-check, power; a failing one does not stop the others) and then the
+whole sign-off with `--record`, which writes runs/signoff.csv. Build output
+goes to build/.
 
 `make power POWER_NETLIST=X.v POWER_SPEF=X.spef` measures another routed
 netlist and makes no flow stage, and `POWER_SIGNOFF_REPORT=` naming a
