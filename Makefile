@@ -32,7 +32,7 @@ define restamp
 	else echo "$(1) inputs changed"; rm -f $(3); mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum; fi
 endef
 
-.PHONY: inputs synth floorplan place ci-place cts route finish eco views scan-flush check-floorplan check-final early clean
+.PHONY: inputs synth floorplan place ci-place cts route finish eco views check-views scan-flush check-floorplan check-final early clean
 
 inputs:
 	@mkdir -p $(STAMPS)
@@ -81,21 +81,44 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(WORK)/logs/asap7/bfc/eco $(WORK)/reports/asap7/bfc/eco
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# hand-off views of the final database
+# hand-off views of the final database; views and check-views read only that database, so they
+# rebuild no stage, and make signoff runs the ECO stage ahead of them
 VIEWS ?= build/views
+FINAL = $(ECO_RESULTS)/6_final
+VIEW_RUN = $(ORFS) run ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
 
-views: eco
+views:
+	@for suffix in odb spef v gds; do test -s $(FINAL).$$suffix || { echo "views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/bfc.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/bfc.v
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views \
-	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS))
+	cp $(FINAL).gds $(VIEWS)/bfc.gds
+	cp $(FINAL).v $(VIEWS)/bfc.v
+	cp $(FINAL).spef $(VIEWS)/bfc.spef
+	for mode in func shift; do \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
+	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
+	done
 	for corner in slow fast; do \
-	  cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/bfc_$$corner.spef; \
-	  $(ORFS) run RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner \
-	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) || exit 1; \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
+	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
 	done
 	ls -l $(VIEWS)
+
+# the views against the final database: outline and pins of LEF and GDS, and each Liberty's port
+# arcs against the block timed at that corner alone; CHECK_VIEWS names another set of views
+CHECK_VIEWS ?= $(VIEWS)
+CHECK_WORK = $(WORK)/check_views
+CHECK_TOLERANCE_PS ?= 5
+
+check-views:
+	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
+	@mkdir -p $(CHECK_WORK)
+	rm -f $(CHECK_WORK)/*
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views_$$corner VIEW_CORNER=$$corner \
+	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK)) || exit 1; \
+	done
+	$(PYTHON_EXE) flow/check_views.py --views $(CHECK_VIEWS) --block $(CHECK_WORK) \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --tolerance $(CHECK_TOLERANCE_PS)
 
 # scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
@@ -128,9 +151,10 @@ ci:
 
 # a clean rebuild to GDS, the project's own scripts, then the whole sign-off, whose figures go to
 # runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
-OWN_CHECKS = check-final scan-flush xcheck power
+OWN_CHECKS = check-views check-final scan-flush xcheck internal-check power
 
-signoff: views
+signoff: eco
+	$(MAKE) --no-print-directory views
 	@status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
@@ -144,3 +168,21 @@ picture:
 	  openroad -no_init -exit flow/picture.tcl > build/picture/$(PICTURE_STAGE).log 2>&1
 	PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt PICTURE_PNG=build/picture/$(PICTURE_STAGE).png \
 	  $(PYTHON_EXE) flow/picture.py
+
+# figures for the top level from the final database and the sign-off's report, one corner a session;
+# it reads the files as they lie, so no stage is rebuilt
+INTEGRATION = build/integration
+INTEGRATION_RESULTS ?= $(ECO_RESULTS)
+INTEGRATION_SIGNOFF ?= build/signoff/bfc
+
+.PHONY: integration
+integration:
+	@mkdir -p $(INTEGRATION)
+	for part in layout clock_slow clock_typical clock_fast shift_slow shift_typical shift_fast; do \
+	  INTEGRATION_PART=$${part%_*} INTEGRATION_CORNER=$${part#*_} INTEGRATION_FIGURES=$(INTEGRATION)/$$part.txt \
+	  INTEGRATION_ODB=$(INTEGRATION_RESULTS)/6_final.odb INTEGRATION_SPEF=$(INTEGRATION_RESULTS)/6_final.spef \
+	  INTEGRATION_LIBS=$(INTEGRATION)/lib FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/integration_figures.tcl > $(INTEGRATION)/$$part.log 2>&1 \
+	    || { grep -v '^\[WARNING' $(INTEGRATION)/$$part.log | tail -5; exit 1; }; \
+	done
+	python3 flow/integration_tables.py --figures $(INTEGRATION) --signoff $(INTEGRATION_SIGNOFF) --out $(INTEGRATION)

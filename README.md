@@ -56,8 +56,9 @@ figures unless it names another run; [runs/](runs/index.rst) has the details.
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | run 07 |
 | die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | run 07 |
 | SLVT share of logic cells | 25% | 9.29% on the final database | run 07, check-final |
-| idle power / full load at TT (estimate) | 15% | 7.8% (2.356 of 30.066 mW), routed | run 07, make power |
-| one beam / full load at TT (estimate) | 60% | 48.4% (14.551 mW), routed | run 07, make power |
+| full load at TT, merge at its share of a symbol (estimate) | | 29.509 mW (steady 29.390, merge window 42.511), routed | run 07, make power |
+| idle power / full load at TT (estimate) | 15% | 8.0% (2.351 of 29.509 mW), routed | run 07, make power |
+| one beam / full load at TT (estimate) | 60% | 48.8% (14.399 mW), routed | run 07, make power |
 | flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | run 07, make power |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 07, make scan-flush |
 | setup / hold after the clock tree, slow; hold, fast | 0 ps | +93.7 / -45.7 ps; -39.8 ps (hold met at global route) | run 07 |
@@ -69,7 +70,7 @@ figures unless it names another run; [runs/](runs/index.rst) has the details.
 | clock-pin slew at TT, routed | 60 ps | 36.8 ps | run 07, sign-off clocks |
 | max slew, routed | 320 ps | 284 ps | run 07, sign-off electrical |
 | DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 07, sign-off drc |
-| total power in the sign-off's workload at TT (estimate) | | 38.708 mW | run 07, sign-off power |
+| total power in the sign-off's workload at TT (estimate) | | 38.708 mW (18.708 mW Liberty, 20.0 mW macro allowance) | run 07, sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
 so are slack figures of paths through the macros. Timing after the tree and at
@@ -111,6 +112,15 @@ Open:
   and port registers 39.0 / 26.6 ps, and took 35 minutes.
 * drc runs on 50 of the die's 247 windows, as the sign-off draws them; the
   rest of the die was not checked.
+* The specification keeps data registers through a reset, but the RTL opens
+  nearly every clock gate while `rst_q` is high, those over data registers
+  alone included (lane operands, multiplier stages and accumulators, the
+  collector's sample banks, the merge's raw weight register and gain stages).
+  Those registers therefore load whatever their inputs hold in reset cycles
+  (lane 0's operands changed in 14 of the 23 reset cycles of `test=reset`,
+  in a probe of the RTL at `870309e`).
+  No output depends on them before a fresh load. The RTL is frozen, so
+  neither the enables nor the specification has been changed.
 
 The run 06 failures were read and fixed before run 07: the rail via stacks
 broke four deck rules (M2 and M8 pads now large enough, a stack under an M8
@@ -126,21 +136,57 @@ a clock gate on its branch and leaves the scan ports out.
 The clock tree adds about 5,200 hold buffers, most on scan paths, since the
 flow leaves scan_en free so that shift paths get hold repair.
 
-Mutants that survive the default draw, each argued not to change any output,
-and none excluded:
+Three mutants survive the sign-off's default draw (`signoff run
+signoff/bfc.toml --only lock,design,bench,mutants` at `870309e`: 29 of 30 and
+18 of 20 caught, the same three as before). None changes an output, so no
+bench at the pins can catch them, and the sign-off's proof of that does not
+finish on this design. None is excluded.
 
-| mutant | change | why no pin shows it |
-|---|---|---|
-| 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes |
-| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load |
-| 93 | merge gain stage not cleared by reset or a restarting marker | leftover products end within about 12 cycles and can only reach the shadow bank, which the next merge rewrites in full at least 60 cycles after its marker, and no beam is enabled after reset until such a merge has swapped |
+| mutant | change | why no pin shows it | own check |
+|---|---|---|---|
+| 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes | caught by `make internal-check` in all ten runs (lane 1 loads its operands in the ninth slot and after the last frame) |
+| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load | none; the gate covers data registers alone, which the specification keeps through a reset, so the mutant meets the specification |
+| 93 | merge gain stage not cleared by reset or a restarting marker | after a restart, and after a reset once the next marker opens the merge's root gate, the leftover gain steps write one stale row about 19 cycles after the marker; that merge writes the same row again at least 60 cycles after its marker, and no swap comes in between | caught by `make internal-check` in `test=reset`, `test=merge_update` and `test=mixed` (a shadow-bank write that is not the model's next row) |
 
-The power ratios are measured in the longest steady stretch of each run
-without a running merge, since a real symbol spends under 1% of its cycles in
-the merge and the bench's short symbols about 60%. With merges included, one
-beam read 56.8% on a synthesized three-beam netlist.
+The rules that catch 22 and 93 name signals inside the RTL. The sign-off's
+design check fails a bench that does so (`bind` included, item
+`bench/inside`), and its mutants check simulates each mutant on a flattened
+netlist, where such names do not exist. The sign-off gives no define or
+plusarg for a run on the RTL alone, so these rules stay in the project's own
+check, and the two mutants are `[[fault]]`s of the sign-off that this check
+must catch.
+
+Power is measured in two windows of each run on the routed netlist. The
+steady window is the longest stretch of whole frames with no merge, and the
+merge window holds one whole merge under full traffic, from the cycle that takes
+the marker to the load of the row-8 register after the swap (354 cycles). The
+bench's symbols are about 500 cycles long, so a merge fills most of them, while
+a 39,000-cycle symbol spends 354 / 39,000 = 0.91% of its cycles in the merge.
+The merge window is therefore weighted 0.91% and the steady window 99.09%. The
+idle run has no marker and so no merge. `make power` writes the table, with each
+unit's share and both windows' figures, to build/power/routed/power.rst. An
+unnamed cell there belongs to a unit when every register, clock gate or macro
+that its output reaches through unnamed logic is that unit's, and is shared
+otherwise.
+
+The sign-off's power figure (38.708 mW in run 07) is measured differently.
+Its locked limits add 20.0 mW for the seven macros (macro_mw) to Liberty
+power, and its activity covers the whole test=workload run from reset on. In
+that run 62% of the cycles come before the first frame with beams on, and 67%
+of the rest lie in merges, so its Liberty part (18.708 mW) lies below full
+load here.
 
 ## The project's own checks
+
+The internal-rules bench (tb/bfc_internal_tb.sv) wraps the sign-off bench
+unchanged and repeats its ten runs on the RTL. Lane operands may load only
+in the steps of frames whose tag enables their beam, and the merge's
+multiplier operands only with coupling read data. The gain multiplier's
+operands may load only inside a merge. Every gate over a reset register must
+be open while `rst_q` is high. Each shadow-bank write of a merge that swaps
+must carry the row and words that the model gives, in the model's order, and
+no write may fall outside a merge. The generator writes these expectations
+for each run (tests/cases/*.internal).
 
 Each check below was seen to fail on a bad input before it was trusted.
 
@@ -153,17 +199,22 @@ Each check below was seen to fail on a bad input before it was trusted.
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
+| routed power table, ratios and gated share | `make power` | the one-beam merge window's activity file missing; idle and full steady activity swapped (idle 1,082% of full load); an instance power file cut short |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
+| internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open |
+| model unit tests, shadow-bank writes | `make model-test` | a merge that logs eight of its nine row writes |
+| integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line or with a cut line, the keep-out's blockage made soft, a missing final database |
+| hand-off views against the final database, port arcs within 5 ps | `make check-views` | a LEF copy with out_valid moved from the east edge to the north edge; a fast Liberty replaced by the slow one (450 arcs off, hold by up to 126 ps); the Liberty files as write_timing_model wrote them, without derates (33 ps off at SS) |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; SRAMs and clock gates behind wrappers |
-| tb/ | the self-checking bench, the four-state reset check, own macro and clock-gate models |
+| tb/ | the self-checking bench, the internal-rules bench around it, the four-state reset check, own macro and clock-gate models |
 | model/ | bit-exact, cycle-exact Python reference model and its unit tests |
-| tests/ | the vector generator, its generated vectors in tests/cases/, fault patches, CI script |
+| tests/ | the vector generator, its generated vectors and internal expectations in tests/cases/, fault patches, CI script |
 | constraints/ | SDC by mode: func (904.2 ps) and shift (10 ns), plus the flow's SDC |
 | flow/ | the make-driven Tcl flow: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
 | power/ | three-workload power ratios and the gated-flop share |
@@ -186,16 +237,24 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's unit tests, regenerates the vectors and compares them,
-the four-state reset check in Icarus, `signoff run signoff/bfc.toml --only
+the four-state reset check in Icarus, the internal-rules bench (`make
+internal-check`), `signoff run signoff/bfc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its own gates (unconstrained endpoints, SDC objects that match nothing,
 illegal macros, unconnected supplies), detailed placement, the floorplan and
 scan target check, and `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
-`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views),
-`check-final`, `scan-flush`, `power-estimate`, `power`, `picture`, and
-`make signoff`, which rebuilds everything to GDS, runs the project's own
-scripts (check-final, scan-flush, xcheck, power; a failing one does not stop
-the others) and then the whole sign-off with `--record`, which writes
-runs/signoff.csv. Build output goes to build/.
+`eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views, from the
+final database alone), `check-views`, `check-final`, `scan-flush`,
+`power-estimate`, `power`, `picture`, `integration` (the top level's figures
+in build/integration from the final database and the sign-off's report), and
+`make signoff`, which rebuilds everything to GDS, writes the views, runs the
+project's own scripts (check-views, check-final, scan-flush, xcheck,
+internal-check, power; a failing one does not stop the others) and then the
+whole sign-off with `--record`, which writes runs/signoff.csv. Build output
+goes to build/.
+
+`make power POWER_NETLIST=X.v POWER_SPEF=X.spef` measures another routed
+netlist and makes no flow stage, and `POWER_SIGNOFF_REPORT=` naming a
+sign-off's report.json adds its figure to the table.
