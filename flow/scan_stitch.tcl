@@ -1,8 +1,7 @@
 set block [ord::get_db_block]
 set chains 8
 
-# scan flops by the clock gate (or port) that drives their clock pin, since a link between two
-# gated branches sees their skew and needs hold buffers
+# scan flops by the clock gate (or port) that drives their clock pin
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
@@ -37,53 +36,79 @@ proc nearest {flops x y} {
   return $best
 }
 
-# eight vertical bands west to east, one chain each, walked up the west half and down the east
-# half in 20 um steps, so that both ends lie at the south pins; within a step the walk keeps to
-# the current clock group while it has flops there, and always goes to the nearest flop left
-set step [expr {20 * [$block getDbUnitsPerMicron]}]
-set flops [lsort -integer -index 1 $flops]
-set count [llength $flops]
-set first 0
+# hilbert index of cell (x, y) on a grid of 2^order cells a side
+proc hilbert {order x y} {
+  set index 0
+  for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+    set rx [expr {($x & $size) > 0}]
+    set ry [expr {($y & $size) > 0}]
+    incr index [expr {$size * $size * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# one walk through every flop, cut into eight chains of equal length. A link between two leaves
+# of the clock tree loses the common path of its clocks, and the derate on the rest needs hold
+# buffers even where the arrivals match: in run 07, a link within one leaf took a hold buffer one
+# time in fifty, one between two leaves of a clock gate one time in two, and one between two
+# gates 1.7 on average. So each clock group is walked whole, nearest flop next, which keeps most
+# links within a leaf, and the groups follow a Hilbert curve through their centres from the
+# southwest corner, where the scan inputs lie.
 set groups {}
+foreach flop $flops {
+  dict lappend groups [lindex $flop 3] $flop
+}
+set die [$block getDieArea]
+set cell [expr {max([$die dx], [$die dy]) / 63.0}]
+set order {}
+dict for {group members} $groups {
+  set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+  lappend order [list [hilbert 6 [expr {int(($x - [$die xMin]) / $cell)}] [expr {int(($y - [$die yMin]) / $cell)}]] $group]
+}
+
+set box [[$block findBTerm "scan_in\[0\]"] getBBox]
+set x [$box xMin]
+set y [$box yMin]
+set walk {}
+foreach entry [lsort -integer -index 0 $order] {
+  set left [dict get $groups [lindex $entry 1]]
+  while {[llength $left]} {
+    set index [nearest $left $x $y]
+    lassign [lindex $left $index] flop x y group
+    lappend walk [lindex $left $index]
+    set left [lreplace $left $index $index]
+  }
+}
+
+set count [llength $walk]
+set first 0
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$count / $chains + ($chain < $count % $chains)}]
-  set band [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
-  set half [expr {$length / 2}]
-  set tiles {}
-  foreach flop [lrange $band 0 [expr {$half - 1}]] {
-    dict lappend tiles [expr {[lindex $flop 2] / $step}] $flop
-  }
-  set rows [lsort -integer [dict keys $tiles]]
-  set walk [lmap row $rows {dict get $tiles $row}]
-  set tiles {}
-  foreach flop [lrange $band $half end] {
-    dict lappend tiles [expr {[lindex $flop 2] / $step}] $flop
-  }
-  set rows [lsort -integer -decreasing [dict keys $tiles]]
-  lappend walk {*}[lmap row $rows {dict get $tiles $row}]
-
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
-  lassign [lindex $band 0] flop x y group
-  foreach tile $walk {
-    while {[llength $tile]} {
-      set same [lsearch -all -index 3 -exact $tile $group]
-      if {[llength $same]} {
-        set index [lindex $same [nearest [lmap index $same {lindex $tile $index}] $x $y]]
-      } else {
-        set index [nearest $tile $x $y]
-      }
-      lassign [lindex $tile $index] flop x y group
-      set tile [lreplace $tile $index $index]
-      dict set groups $group 1
-      [$flop findITerm SI] connect $previous
-      set previous [[$flop findITerm QN] getNet]
+  set group ""
+  foreach entry [lrange $walk $first [expr {$first + $length - 1}]] {
+    lassign $entry flop x y
+    if {$group ne "" && [lindex $entry 3] ne $group} {
+      incr crossings
     }
+    set group [lindex $entry 3]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
   }
+  incr first $length
 
   # the port was tied low, possibly behind a port buffer: the last flop takes the tie's place
   set load [$block findBTerm "scan_out\[$chain\]"]
@@ -134,4 +159,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $load connect $previous
   puts "scan: chain $chain has $length flops"
 }
-puts "scan: [dict size $groups] clock groups"
+puts "scan: [dict size $groups] clock groups, $crossings links between them"
