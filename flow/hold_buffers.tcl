@@ -50,7 +50,7 @@ proc summarise {out} {
     error "the corners' link tables differ in length"
   }
   set kinds {}
-  foreach name {buffers buffered slow_differences fast_differences clean_differences} {
+  foreach name {buffers buffered violating slow_differences fast_differences clean_differences} {
     set $name {}
   }
   foreach slow $slow_rows fast $fast_rows {
@@ -63,6 +63,10 @@ proc summarise {out} {
     if {[dict get $slow buffers] > 0} {
       dict incr buffered $kind
       if {$kind ne "port"} {
+        # the link's slack at the fast corner less its buffers' delay
+        if {[dict get $fast hold_slack_ps] - [dict get $fast link_delay_ps] < 0} {
+          dict incr violating $kind
+        }
         dict lappend slow_differences $kind [dict get $slow arrival_difference_ps]
         dict lappend fast_differences $kind [dict get $fast arrival_difference_ps]
       }
@@ -70,11 +74,15 @@ proc summarise {out} {
       dict lappend clean_differences $kind [dict get $fast arrival_difference_ps]
     }
   }
+  # violating: buffered links whose slack at the fast corner without their buffers is negative;
+  # the rest were buffered only for the repair margin
   puts "scan links by the clocks of their ends (capture less launch arrival, medians, ps):"
-  puts [format "  %-9s %6s %9s %8s %13s %13s %18s" kind links buffered buffers "slow buffered" "fast buffered" "fast not buffered"]
+  puts [format "  %-9s %6s %9s %8s %9s %13s %13s %18s" kind links buffered buffers violating "slow buffered" "fast buffered" \
+    "fast not buffered"]
   dict for {kind number} $kinds {
-    puts [format "  %-9s %6d %9d %8d %13s %13s %18s" $kind $number \
+    puts [format "  %-9s %6d %9d %8d %9d %13s %13s %18s" $kind $number \
       [expr {[dict exists $buffered $kind] ? [dict get $buffered $kind] : 0}] [dict get $buffers $kind] \
+      [expr {[dict exists $violating $kind] ? [dict get $violating $kind] : 0}] \
       [median [expr {[dict exists $slow_differences $kind] ? [dict get $slow_differences $kind] : {}}]] \
       [median [expr {[dict exists $fast_differences $kind] ? [dict get $fast_differences $kind] : {}}]] \
       [median [expr {[dict exists $clean_differences $kind] ? [dict get $clean_differences $kind] : {}}]]]
@@ -145,6 +153,11 @@ proc pin_name {iterm} {
 
 proc arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc early_arrival {iterm} {
+  set pin [get_pins [pin_name $iterm]]
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
 # leaf, first clock gate and trunk-hung mark of a register's clock
@@ -222,7 +235,7 @@ proc link_kind {launch capture} {
 
 # every scan link in chain order, through its hold buffers
 set links [open $out/scan_links_$corner.tsv w]
-puts $links "chain\tposition\tlaunch\tcapture\tkind\tlaunch_gate\tcapture_gate\tarrival_difference_ps\tbuffers\thold_slack_ps\tdistance_um"
+puts $links "chain\tposition\tlaunch\tcapture\tkind\tlaunch_gate\tcapture_gate\tarrival_difference_ps\tbuffers\thold_slack_ps\tdistance_um\tlink_delay_ps"
 set dbu [$block getDbUnitsPerMicron]
 set link_of {}
 for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
@@ -263,6 +276,7 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
       set difference ""
       set launch_gate ""
       set distance ""
+      set delay ""
     } else {
       set kind [link_kind $launch $next]
       set difference [format %.1f [expr {[arrival [$next findITerm CLK]] - [arrival [$launch findITerm CLK]]}]]
@@ -270,9 +284,10 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
       lassign [$launch getLocation] x0 y0
       lassign [$next getLocation] x1 y1
       set distance [format %.1f [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+      set delay [format %.1f [expr {[early_arrival [$next findITerm SI]] - [early_arrival [$launch findITerm QN]]}]]
     }
     puts $links [join [list $chain $position [expr {$launch eq "" ? "scan_in\[$chain\]" : [$launch getName]}] [$next getName] \
-      $kind $launch_gate [lindex [clock_of $next] 1] $difference $buffers [format %.1f $slack] $distance] \t]
+      $kind $launch_gate [lindex [clock_of $next] 1] $difference $buffers [format %.1f $slack] $distance $delay] \t]
     dict set link_of [$next getName]/SI [list $kind $difference]
     set launch $next
     set net [[$next findITerm QN] getNet]
@@ -291,6 +306,7 @@ if {$chain == 0} {
 set rows [open $out/hold_buffers_$corner.tsv w]
 puts $rows "buffer\tclass\tcapture\tlaunch\tunit\tkind\tarrival_difference_ps"
 set count 0
+set through {}
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} {
     continue
@@ -307,16 +323,20 @@ foreach inst [$block getInsts] {
   set end $capture
   # a buffer at a gate input: the path through it names the register or port it ends at
   if {[[[$capture getInst] getMaster] isBlock] || [[$capture getMTerm] getName] ni {SI D}} {
-    set path [find_timing_paths -through [get_pins [pin_name $capture]] -path_delay min]
-    if {![llength $path]} {
-      error "no timed path through [pin_name $capture], past [$inst getName]"
+    set key [pin_name $capture]
+    if {![dict exists $through $key]} {
+      set path [find_timing_paths -through [get_pins $key] -path_delay min]
+      if {![llength $path]} {
+        error "no timed path through $key, past [$inst getName]"
+      }
+      set pin [get_property [lindex $path 0] endpoint]
+      set end port
+      if {![$pin is_top_level_port]} {
+        set end [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      }
+      dict set through $key [list $end [get_full_name [get_property [lindex $path 0] startpoint]]]
     }
-    set pin [get_property [lindex $path 0] endpoint]
-    set end port
-    if {![$pin is_top_level_port]} {
-      set end [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    }
-    set launch [get_full_name [get_property [lindex $path 0] startpoint]]
+    lassign [dict get $through $key] end launch
   }
   if {$end eq "port"} {
     set class output
@@ -330,10 +350,12 @@ foreach inst [$block getInsts] {
     set source [launch_of $inst]
     set launch [expr {$source eq "" ? "port" : [pin_name $source]}]
   } elseif {$launch eq ""} {
-    set path [find_timing_paths -to [get_pins [pin_name $end]] -path_delay min]
-    if {[llength $path]} {
-      set launch [get_full_name [get_property [lindex $path 0] startpoint]]
+    set key [pin_name $end]
+    if {![dict exists $through $key]} {
+      set path [find_timing_paths -to [get_pins $key] -path_delay min]
+      dict set through $key [list $end [expr {[llength $path] ? [get_full_name [get_property [lindex $path 0] startpoint]] : ""}]]
     }
+    set launch [lindex [dict get $through $key] 1]
   }
   if {$end ne $capture} {
     set class "$class/[[$capture getMTerm] getName]"
