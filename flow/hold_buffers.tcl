@@ -89,9 +89,10 @@ proc summarise {out} {
   }
 }
 
+# openroad runs this file as its main script, where return fails
 if {$corner eq "summary"} {
   summarise $out
-  return
+  exit
 }
 
 # one corner a session
