@@ -36,6 +36,25 @@ proc nearest {flops x y} {
   return $best
 }
 
+# the chains start at input registers and end at output registers, whose clock the tree script
+# puts at the mean arrival, since the sign-off counts a register at a scan port as a port register
+# (a chain end of run 07 stood 52.1 ps before the mean at SS)
+proc lowest {cells count} {
+  set found {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend found [list $inst [lindex [$inst getLocation] 1]]
+  }
+  return [lmap entry [lrange [lsort -integer -index 1 $found] 0 [expr {$count - 1}]] {lindex $entry 0}]
+}
+set heads [lowest [get_fanout -from [get_ports in_data*] -endpoints_only -only_cells -flat] $chains]
+set tails [lowest [get_fanin -to [get_ports out_data*] -startpoints_only -only_cells -flat] $chains]
+set ends {}
+foreach end [concat $heads $tails] {
+  dict set ends $end 1
+}
+set flops [lmap flop $flops {expr {[dict exists $ends [lindex $flop 0]] ? [continue] : $flop}}]
+
 # hilbert index of cell (x, y) on a grid of 2^order cells a side
 proc hilbert {order x y} {
   set index 0
@@ -98,6 +117,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     [$block findBTerm "scan_in\[$chain\]"] connect $previous
   }
+  set head [lindex $heads $chain]
+  [$head findITerm SI] connect $previous
+  set previous [[$head findITerm QN] getNet]
   set group ""
   foreach entry [lrange $walk $first [expr {$first + $length - 1}]] {
     lassign $entry flop x y
@@ -109,6 +131,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$flop findITerm QN] getNet]
   }
   incr first $length
+  set tail [lindex $tails $chain]
+  [$tail findITerm SI] connect $previous
+  set previous [[$tail findITerm QN] getNet]
 
   # the port was tied low, possibly behind a port buffer: the last flop takes the tie's place
   set load [$block findBTerm "scan_out\[$chain\]"]
@@ -157,6 +182,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "scan: scan_out\[$chain\] gets the port buffer [$buffer getName]"
   }
   $load connect $previous
-  puts "scan: chain $chain has $length flops"
+  puts "scan: chain $chain has [expr {$length + 2}] flops"
 }
 puts "scan: [dict size $groups] clock groups, $crossings links between them"
