@@ -10,21 +10,6 @@ foreach corner {slow fast} {
 report_slack "eco start"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# with nothing to repair, the routed database is the final one, and the router is not run again
-# (the SDC sets no fanout limit, and OpenSTA's fanout count crashes without one)
-set violations [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-puts "eco: setup miss, hold miss, slew and capacitance violations: $violations"
-if {$violations eq {0 0 0 0}} {
-  foreach suffix {odb sdc v def spef} {
-    file copy -force $::env(RESULTS_DIR)/6_final.$suffix $eco/6_final.$suffix
-  }
-  puts "eco: nothing to repair; the routed database is copied unchanged"
-  report_clock_figures "eco"
-  report_slack "eco"
-  exit
-}
-
 # each net's pins with their cells, places and masters, so that only changed nets lose their wires
 proc net_pins {block} {
   set pins {}
@@ -45,6 +30,127 @@ set nets_before [net_pins $block]
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# chain ends near the mean clock arrival: the sign-off counts a register at a scan port among the
+# port registers, so a chain end more than 30 ps from the mean at either corner changes places
+# with the nearest register of its chain that lies within 15 ps of it at both, or else with the
+# register of its chain nearest the mean
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set offsets {}
+dict for {pin corners} $latencies {
+  set worst 0.0
+  dict for {corner time} $corners {
+    set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+  }
+  dict set offsets [sta::sta_to_db_inst [$pin instance]] $worst
+}
+
+# the iterm on a net that leads, through buffers alone, to a flop's SI or to a scan output
+proc scan_entry {net} {
+  if {[$net getBTermCount] > 0 && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]} {
+    return [list "" ""]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list $iterm $inst]
+    }
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [llength [set found [scan_entry $next]]]} {
+        return [list $iterm [lindex $found 1]]
+      }
+    }
+  }
+  return {}
+}
+
+set swaps 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set entries {}
+  while {1} {
+    set found [scan_entry $net]
+    if {![llength $found]} {
+      error "eco: chain $chain breaks at [$net getName]"
+    }
+    lassign $found entry flop
+    if {$flop eq ""} {
+      break
+    }
+    lappend order $flop
+    dict set entries $flop $entry
+    set net [[$flop findITerm QN] getNet]
+  }
+  set exit $entry
+  foreach position [list 0 [expr {[llength $order] - 1}]] {
+    set end [lindex $order $position]
+    if {![dict exists $offsets $end] || [dict get $offsets $end] <= 30e-12} {
+      continue
+    }
+    lassign [$end getLocation] x y
+    # the nearest within 15 ps, or else the one nearest the mean
+    set best ""
+    foreach flop [lrange $order 1 end-1] {
+      if {![dict exists $offsets $flop]} {
+        continue
+      }
+      lassign [$flop getLocation] fx fy
+      set offset [dict get $offsets $flop]
+      set rank [list [expr {max($offset, 15e-12)}] [expr {abs($fx - $x) + abs($fy - $y)}]]
+      if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0] || \
+        ([lindex $rank 0] == [lindex $best 0 0] && [lindex $rank 1] < [lindex $best 0 1])} {
+        set best [list $rank $flop]
+      }
+    }
+    if {$best eq "" || [dict get $offsets [lindex $best 1]] >= [dict get $offsets $end]} {
+      puts "eco: chain $chain end [$end getName] [format %.1f [expr {[dict get $offsets $end] * 1e12}]] ps from the mean, no register of its chain nearer the mean"
+      continue
+    }
+    set other [lindex $best 1]
+    set index [lsearch -exact $order $other]
+    set order [lreplace [lreplace $order $index $index $end] $position $position $other]
+    puts [format "eco: chain %d end %s %.1f ps from the mean changes places with %s (%.1f ps)" $chain [$end getName] \
+      [expr {[dict get $offsets $end] * 1e12}] [$other getName] [expr {[dict get $offsets $other] * 1e12}]]
+    incr swaps
+  }
+
+  # each link moves with the register it captures into
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    set entry [dict get $entries $flop]
+    if {[$entry getNet] ne $previous} {
+      $entry disconnect
+      $entry connect $previous
+    }
+    set previous [[$flop findITerm QN] getNet]
+  }
+  if {$exit ne "" && [$exit getNet] ne $previous} {
+    $exit disconnect
+    $exit connect $previous
+  }
+}
+puts "eco: $swaps chain ends moved"
+
+# with nothing to repair, the routed database is the final one, and the router is not run again
+# (the SDC sets no fanout limit, and OpenSTA's fanout count crashes without one)
+set violations [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $swaps]
+puts "eco: setup miss, hold miss, slew and capacitance violations, chain ends moved: $violations"
+if {$violations eq {0 0 0 0 0}} {
+  foreach suffix {odb sdc v def spef} {
+    file copy -force $::env(RESULTS_DIR)/6_final.$suffix $eco/6_final.$suffix
+  }
+  puts "eco: nothing to repair; the routed database is copied unchanged"
+  report_clock_figures "eco"
+  report_slack "eco"
+  exit
 }
 
 remove_fillers
