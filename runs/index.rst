@@ -110,3 +110,33 @@ without taps.
      - 0 router markers; no deck marker in a judged rule (50 of 247 windows)
      - 50,365 placed, 5,174 + 517 hold buffers
      - 12,139 with macros, routed
+   * - `08 <08-store-edge-route.rst>`_ store at the core edge, tree's last round
+     - 57e0306
+     - GDS and the whole sign-off with --record
+     - +130.6 routed (sign-off)
+     - 0
+     - +27.2 slow, +6.0 fast routed (sign-off)
+     - 0
+     - 0 router markers; no deck marker in a judged rule (50 of 247 windows)
+     - 50,367 placed, 5,921 + 424 hold buffers
+     - 8,922 cells, routed (sign-off)
+   * - `09 <09-data-flow.rst>`_ placement along the data flow, port-register clock
+     - 57e0306
+     - detailed route (under way)
+     - +7.6 at global route (flow)
+     - 0
+     - +28.7 slow, +15.0 fast at global route (flow)
+     - 0
+     - not run
+     - 50,732 placed, 6,840 + 91 hold buffers
+     - not recorded
+   * - `10 <10-chain-order-tree.rst>`_ chain order and chain ends
+     - 57e0306
+     - clock tree
+     - +4.8 after the tree (flow)
+     - 0
+     - +32.4 slow, +13.7 fast (flow)
+     - not run
+     - not run
+     - 50,771 placed, 5,329 hold buffers
+     - not recorded

@@ -9,7 +9,7 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Layout after global route (run 07): macros dark grey, keep-out hatched, flops coloured by unit](runs/07-signoff-pass-grt.png)
+![Layout of run 09 after global route, units coloured as the legend gives](runs/09-data-flow-grt.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
@@ -19,62 +19,74 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
-are complete at full size, and the RTL is frozen (below). Run 07
-([runs/07-signoff-pass.rst](runs/07-signoff-pass.rst)) took the three-beam
-design through `make signoff` in a clean clone to GDS, with no router marker
-and nothing for the ECO stage to repair, and ran the whole sign-off in both
-modes with `--record`; after a fix to the ECO variant's GDS step, its last
-steps were made one by one, as the record says. 23 checks passed, among them
-slack at every corner in both modes (func setup +109.7 ps at SS, hold +6.0 ps
-at FF), lvs (traced; the kit has no deck), gatesim, bench, coverage, mutants,
-crossings, power and ir. equiv, rtl, electrical, routing and drc (on 50 of the
-die's 247 windows) passed every item and failed only for their stale pending
-rows of run 06; with the new list, an `--only` run passed equiv, rtl,
-electrical, routing and record (drc was not run again). The one failure is clocks: port registers lie up to 55.2 ps from the mean
-clock arrival at SS, where the sign-off allows 45.2 ps and the requirements
-30 ps. The project's own checks passed on the final database: check-final
-(SLVT 9.29%), the scan flush of all eight chains, the four-state reset check,
-and the routed power ratios (estimates). Every item not yet passed is in
-[signoff/pending](signoff/pending) with its figure.
+are complete at full size, and the RTL is frozen (below). The one sign-off
+check that has not passed is clocks: the port registers, which the sign-off
+counts with the 16 scan chain ends (149 or 150 registers), must lie within
+45.2 ps (5% of the period) of the mean clock arrival, and the specification
+asks for 30 ps at every corner.
 
-Run 07 was built by the flow of `92e8e96` (the stages' inputs are the same at
-`6d5cf04`), and its own checks ran at `6ead18d`. Later commits put `u_raw0`
-back at the core edge and add a last round to the clock-tree script
-(`913d64b`, `919a4fc`); they are not routed. The table gives run 07's
-figures unless it names another run; [runs/](runs/index.rst) has the details.
+Run 08 ([runs/08-store-edge-route.rst](runs/08-store-edge-route.rst)) took
+the flow of `ff7c910` through `make signoff` in a clean clone: no router
+marker, nothing for the ECO stage to repair, SIGNOFF OPEN with 28 checks
+passed (slack in both modes at every corner, equiv, rtl, gatesim, lvs traced,
+drc on 50 of 247 windows, electrical, ir, power, mutants, coverage and the
+rest) and clocks open at 52.1 ps at SS (39.3 ps TT, 32.6 ps FF). The project's
+own checks passed on its final database.
+
+Run 09 ([runs/09-data-flow.rst](runs/09-data-flow.rst)) is the fix at the
+cause, in a clean clone at `8ff1b39`: the merge engine and the collector are
+fenced for global placement, each port register stands beside its pin in a
+column at the west or the east edge, and each side's port registers have a
+leaf buffer of their own on the trunk tap that puts them nearest the mean at
+both corners. The 134 functional port registers then lie 8.6 ps (slow) and
+15.0 ps (fast) from the mean at global route. Its detailed routing was under way when this was written.
+
+Run 10 ([runs/10-chain-order-tree.rst](runs/10-chain-order-tree.rst)) checks
+two later changes of the scan stitch at the clock tree: each clock group is
+walked whole (hold buffers at the tree 5,329 against run 09's 6,840), and the
+chains start at input registers and end at output registers, so that all 150
+registers that the sign-off counts lie within 15.5 ps (slow) and 2.5 ps
+(fast) of the mean. `44c12a2` adds an ECO step that moves a chain end far from
+the mean. Neither is routed yet: the stages of `HEAD` differ from run 09's in
+the scan stitch and the ECO stage.
+
+The table gives the figures of the runs it names; [runs/](runs/index.rst)
+has the details. Timing after the tree and at global route is the flow's own
+(estimated parasitics), not the sign-off's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 9 cycles a frame | 9 | bench, test=workload |
 | latency, first input beat to first output beat | 30 cycles | 25 | bench, test=workload |
 | merge fills the shadow bank after the marker | 2,048 cycles | 359 (first frame with new weights) | bench, test=workload |
-| bit-exact against the model | every beat | ten runs, 69,630 cycles; also on the routed netlist | signoff bench, gatesim (run 07) |
+| bit-exact against the model | every beat | ten runs; also on the routed netlist | signoff bench, gatesim (run 08) |
 | coverage, lines and branches | 90% | 100% and 100% | signoff coverage, in CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +152.1 ps | run 07 |
-| synthesized / placed cells | about 50,000 placed | 51,665 / 50,365 | run 07 |
-| starting utilization, core less keep-out | 54% | 54.03% cells and macros, 54.40% with taps | run 07 |
-| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | run 07 |
-| SLVT share of logic cells | 25% | 9.29% on the final database | run 07, check-final |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +140.0 ps; +124.5 ps with the fences | runs 08, 09 |
+| synthesized / placed cells | about 50,000 placed | 51,665 / 50,367; 50,732 | runs 08, 09 |
+| starting utilization, core less keep-out | 54% | 54.03% cells and macros | outline at freeze |
+| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals (run 08) |
+| SLVT share of logic cells | 25% | 9.25% on the final database | run 08, check-final |
 | full load at TT, merge at its share of a symbol (estimate) | | 29.509 mW (steady 29.390, merge window 42.511), routed | run 07, make power |
-| idle power / full load at TT (estimate) | 15% | 8.0% (2.351 of 29.509 mW), routed | run 07, make power |
-| one beam / full load at TT (estimate) | 60% | 48.8% (14.399 mW), routed | run 07, make power |
+| idle power / full load at TT (estimate) | 15% | 8.0% (2.351 of 29.509 mW); 8.2% steady windows | runs 07, 08 |
+| one beam / full load at TT (estimate) | 60% | 48.8% (14.399 mW); 48.6% steady windows | runs 07, 08 |
 | flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | run 07, make power |
-| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 07, make scan-flush |
-| setup / hold after the clock tree, slow; hold, fast | 0 ps | +93.7 / -45.7 ps; -39.8 ps (hold met at global route) | run 07 |
-| setup / hold at global route, slow; hold, fast | 0 ps | +71.4 / +28.9 ps; +12.6 ps | run 07 |
-| global route overflow | 0 | 0 on M1 to M7 (376,633 um) | run 07 |
-| detailed routing | no marker | 0 markers after 6 iterations, 287,402 um | run 07 |
-| setup / hold, sign-off, func, routed | 0 ps | +109.7 ps SS; +22.4 ps SS, +6.0 ps FF | run 07, sign-off |
-| port registers from the mean arrival, routed | 30 ps | **55.2 ps SS**, 41.8 ps TT, 35.3 ps FF (missed) | run 07, sign-off clocks |
-| clock-pin slew at TT, routed | 60 ps | 36.8 ps | run 07, sign-off clocks |
-| max slew, routed | 320 ps | 284 ps | run 07, sign-off electrical |
-| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 07, sign-off drc |
-| total power in the sign-off's workload at TT (estimate) | | 38.708 mW (18.708 mW Liberty, 20.0 mW macro allowance) | run 07, sign-off power |
+| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 08, make scan-flush |
+| hold buffers at the tree / global route | (fewer) | 5,921 / 424; 6,840 / 91; 5,329 / not routed | runs 08, 09, 10 |
+| port registers from the mean after the tree, slow / fast (flow's measure) | 30 ps | 37.5 / 26.1; 10.4 / 15.1; 15.5 / 2.5 with the chain ends | runs 08, 09, 10 |
+| port registers from the mean at global route, slow / fast | 30 ps | 35.2 / 25.2; 8.6 / 15.0 | runs 08, 09 |
+| global route overflow | 0 | 0 on M1 to M7 (375,541 um; 424,327 um) | runs 08, 09 |
+| detailed routing | no marker | 0 markers after 7 iterations, 282,465 um | run 08 |
+| setup / hold, sign-off, func, routed | 0 ps | +130.6 ps SS; +27.2 ps SS, +6.0 ps FF | run 08, sign-off |
+| port registers and chain ends from the mean, routed | 30 ps (sign-off 45.2 ps) | **52.1 ps SS**, 39.3 ps TT, 32.6 ps FF | run 08, sign-off clocks |
+| clock-pin slew at TT, routed | 60 ps | 57.4 ps | run 08, sign-off clocks |
+| max slew, routed | 320 ps | 237.8 ps | run 08, sign-off electrical |
+| static IR drop | 3% | 2.56% VDD (17.9 mV), 1.61% VSS | run 08, sign-off ir |
+| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 08, sign-off drc |
+| total power in the sign-off's workload at TT (estimate) | | 38.83 mW (Liberty part and 20.0 mW macro allowance) | run 08, sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
-so are slack figures of paths through the macros. Timing after the tree and at
-global route is the flow's own (estimated parasitics), not the sign-off's.
+so are slack figures of paths through the macros.
 
 ## RTL freeze
 
@@ -89,27 +101,39 @@ section Outline).
 
 Done: the specification with its floorplan and clocking, the interface, the
 review table with both reviews and the three-beam review, the model, the
-three-beam RTL at full size, the bench with ten runs, the constraints by mode,
-the flow from synthesis to GDS with its ECO stage and CI gates, coverage in
-CI, RTL freeze, and one clean `make signoff` of the whole design with its
-record (run 07).
+three-beam RTL at full size, the bench with ten runs and the internal-rules
+bench, the constraints by mode, the flow from synthesis to GDS with its ECO
+stage and CI gates, coverage in CI, RTL freeze, the hand-off views with their
+check, the routed power table with the merge at its share, the integration
+figures, and two clean `make signoff` runs of the whole design with their
+records (runs 07 and 08).
 
 Open:
 
-* Port registers up to 55.2 ps from the mean clock arrival at SS on the final
-  database (sign-off clocks, bar 45.2 ps; requirement 30 ps at every corner:
-  41.8 ps TT, 35.3 ps FF). The worst are the collector's input registers and
-  the reset register; the clock-tree script moves each group to the trunk
-  buffer that brings it nearest the mean, and keeps a move only if it helps,
-  but the trunk buffers near the collector all arrive late. An earlier branch
-  for those registers has not been tried.
-* `913d64b` and `919a4fc` are not routed. Run 07 stood `u_raw0` 0.972 um off
-  the core edge, which left its pin channel without rows and its clock buffer
-  42 um from the clock pin (83.2 ps of slew at TT after the tree, 36.8 ps at
-  the worst routed pin, which passed). Those commits put it back and remove
-  the grid's stacks over its short strap overlap instead; with them the
-  clock tree, on this session's placement, gave 43.6 ps of macro clock slew
-  and port registers 39.0 / 26.6 ps, and took 35 minutes.
+* Port registers against the mean clock arrival (sign-off clocks, and the
+  specification's 30 ps). Run 08 stands at 52.1 ps at SS. Run 09 puts the
+  134 functional port registers at 8.6 / 15.0 ps at global route; its
+  chain ends were stitched as before, and one of them,
+  `u_cfg.g_gain[2].gain_q[10]`, stood 79.2 / 51.6 ps from the mean at the
+  tree. The stitch of `faf8851` (run 10, at the tree only) brings every
+  chain end to a port register. Run 09's routed figures are not in yet.
+* Setup after the tree falls with the port columns: run 10 has +4.8 ps on the
+  path from `rst_q` at the southwest corner to the east lanes' root gate
+  enables (run 09 +30.7 ps, +7.6 ps at global route). A reset pin nearer the
+  middle of the south edge would shorten it; not tried.
+* The fences cost wire: 424,327 um at global route in run 09 against
+  375,541 um in run 08.
+* The ECO step that moves a far chain end (`44c12a2`) ran on a copy of run
+  07's final database and moved five ends; its reroute was stopped before the
+  end, so it is not proven through detailed routing.
+* Hold buffers: 1,309 of run 07's 1,524 buffered scan links met hold without
+  their buffers, which the 15 ps hold margin and the derate on the unshared
+  clock path called for. About 1,300 buffers sit on the merge engine's writes
+  into `u_weights`, whose write gates are clocked about 100 ps after the
+  merge registers at the fast corner, and 1,600 to 2,200 at the macro inputs
+  for the fakeram views' 50 ps hold time. Neither is changed.
+* doc/integration.rst gives run 07's figures; it is written by `make
+  integration` and is not yet made again from a later run.
 * drc runs on 50 of the die's 247 windows, as the sign-off draws them; the
   rest of the die was not checked.
 * The specification keeps data registers through a reset, but the RTL opens
@@ -133,8 +157,10 @@ trunk, past the root gate's enable (868 registers on this session's
 placement; the bench had not shown it). The script now keeps every pin behind
 a clock gate on its branch and leaves the scan ports out.
 
-The clock tree adds about 5,200 hold buffers, most on scan paths, since the
-flow leaves scan_en free so that shift paths get hold repair.
+The clock tree adds 5,300 to 6,900 hold buffers. On run 07's final database
+`flow/hold_buffers.tcl` traced all 5,691: 2,099 end at scan inputs, 2,001 at
+functional D pins and 1,591 at macro pins. The flow leaves scan_en free, so
+that shift paths get hold repair.
 
 Three mutants survive the sign-off's default draw (`signoff run
 signoff/bfc.toml --only lock,design,bench,mutants` at `870309e`: 29 of 30 and
