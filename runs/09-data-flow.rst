@@ -110,3 +110,68 @@ This run's chains were stitched as before, and one chain end,
 the mean at the tree, by the flow's own measure on the tree's database. That
 is over the sign-off's 45.2 ps. ``faf8851`` starts every chain at an input
 register and ends it at an output register, which run 10 checks at the tree.
+
+Routing and sign-off
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - run 08
+     - this run
+   * - detailed route
+     - markers after each iteration
+     - 14,630 / 1,309 / 629 / 17 / 1 / 1 / 0
+     - 15,716 / 1,588 / 772 / 10 / 0
+   * - detailed route
+     - wire, vias, time on 8 threads (machine shared)
+     - 282,465 um, 570,968, 2 h 32 min
+     - 331,301 um, 592,265, 2 h 34 min
+   * - finish
+     - setup slow; hold slow / fast
+     - +94.1; +29.7 / +6.0 ps
+     - +56.5; +25.1 / +6.9 ps
+   * - finish
+     - functional port registers, slow / fast (flow's measure)
+     - 51.3 / 32.6 ps
+     - 13.0 / 16.9 ps, at ``u_collector.beat_data[30]``
+   * - ECO
+     - repairs
+     - none
+     - none; the routed database is the final one
+
+``make signoff`` was stopped once the ECO stage and its GDS were done, and its
+remaining steps were started side by side from the same clone, with no stage
+rebuilt: ``make views`` then ``make check-views``, ``make check-final``,
+``scan-flush``, ``xcheck``, ``internal-check``, ``power``, and ``signoff run
+signoff/bfc.toml --record``. Every own check passed: check-views (LEF and GDS
+match the block, 450 arcs a corner within 0.01 ps), check-final (SLVT 8.98%,
+chains 1,010 / 1,009), the scan flush of the final netlist, the four-state
+reset check, the internal rules, and the routed power table (full load
+30.624 mW, idle 8.2%, one beam 49.0%, 98.7% of flops gated; estimates). The
+sign-off ended SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk fail 0.072079 ns (at most 0.04521), u_cfg.g_gain[2].gain_q[10]$_DFF_P_/CLK
+                              at 0.4866, mean 0.4145; 1 of 150 port registers over
+   port_skew/func/TT/clk fail 0.055659 ns, the same register; 1 of 150 over
+   port_skew/func/FF/clk fail 0.046315 ns, the same register; 1 of 150 over
+   slew/func/TT          pass 50.032 ps (at most 60), u_collector.beat_data[30]$_DFF_P_/CLK
+   setup/func/SS         pass 0.056518 ns, rst_q$_DFF_P_/QN to g_lane[5].u_lane.u_root_gate.u_icg/ENA
+   hold/func/SS          pass 0.020298 ns; hold/func/FF 0.005662 ns
+   ir drop/VDD           pass 2.2627 % (at most 3), 15.8 mV
+   ir drop/VSS           fail 3.404 % (at most 3), 23.8 mV at hold9888 (1.323, 22.68)
+   rules/Corner_Spacing/M4 fail 1: _13763_ and net4932 at 68.481 37.668 um
+   power total           pass 39.36 mW on test=workload at TT (estimate)
+
+The one register over the clocks bar is the chain end that the tree's
+database showed. The VSS drop sits in the input register column's corner of
+the die, where the input paths' hold buffers now stand beside the registers
+at the west edge, about 7 um west of the first VSS M9 strap; run 08 read
+1.61% on VSS. The corner spacing marker lies in the south band, which the
+fences fill more densely; the router ended with none. Neither is read
+further yet. Equiv, rtl, gatesim, lvs (traced), drc (50 of 247 windows),
+electrical, slack, crossings, mutants, coverage and the rest passed.

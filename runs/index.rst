@@ -122,12 +122,12 @@ without taps.
      - 8,922 cells, routed (sign-off)
    * - `09 <09-data-flow.rst>`_ placement along the data flow, port-register clock
      - 57e0306
-     - detailed route (under way)
-     - +7.6 at global route (flow)
+     - GDS and the whole sign-off with --record
+     - +56.5 routed (sign-off)
      - 0
-     - +28.7 slow, +15.0 fast at global route (flow)
+     - +20.3 slow, +5.7 fast routed (sign-off)
      - 0
-     - not run
+     - 0 router markers; 1 M4 corner spacing (sign-off routing); no deck marker in a judged rule (50 of 247 windows)
      - 50,732 placed, 6,840 + 91 hold buffers
      - not recorded
    * - `10 <10-chain-order-tree.rst>`_ chain order and chain ends

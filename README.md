@@ -39,7 +39,14 @@ fenced for global placement, each port register stands beside its pin in a
 column at the west or the east edge, and each side's port registers have a
 leaf buffer of their own on the trunk tap that puts them nearest the mean at
 both corners. The 134 functional port registers then lie 8.6 ps (slow) and
-15.0 ps (fast) from the mean at global route. Its detailed routing was under way when this was written.
+15.0 ps (fast) from the mean at global route. Routed with no router marker and nothing for the ECO stage to repair, they
+lie 13.0 ps (slow) and 16.9 ps (fast) from the mean by the flow's own
+measure. Its sign-off (SIGNOFF FAIL, 26 passed) leaves three items: one scan
+chain end, `u_cfg.g_gain[2].gain_q[10]`, 72.1 ps from the mean at SS (the
+other 149 within the bar), the VSS drop of 3.40% among the hold buffers of the
+input register column at the west edge (VDD 2.26%), and one M4 corner spacing
+marker that the router did not report. The project's own checks passed on its
+final database.
 
 Run 10 ([runs/10-chain-order-tree.rst](runs/10-chain-order-tree.rst)) checks
 two later changes of the scan stitch at the clock tree: each clock group is
@@ -66,24 +73,26 @@ has the details. Timing after the tree and at global route is the flow's own
 | synthesized / placed cells | about 50,000 placed | 51,665 / 50,367; 50,732 | runs 08, 09 |
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros | outline at freeze |
 | die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals (run 08) |
-| SLVT share of logic cells | 25% | 9.25% on the final database | run 08, check-final |
-| full load at TT, merge at its share of a symbol (estimate) | | 29.509 mW (steady 29.390, merge window 42.511), routed | run 07, make power |
-| idle power / full load at TT (estimate) | 15% | 8.0% (2.351 of 29.509 mW); 8.2% steady windows | runs 07, 08 |
-| one beam / full load at TT (estimate) | 60% | 48.8% (14.399 mW); 48.6% steady windows | runs 07, 08 |
-| flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | run 07, make power |
-| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | run 08, make scan-flush |
+| SLVT share of logic cells | 25% | 9.25%; 8.98% on the final database | runs 08, 09, check-final |
+| full load at TT, merge at its share of a symbol (estimate) | | 30.624 mW (steady 30.504, merge window 43.710), routed | run 09, make power |
+| idle power / full load at TT (estimate) | 15% | 8.2% (2.513 of 30.624 mW) | run 09, make power |
+| one beam / full load at TT (estimate) | 60% | 49.0% (15.003 mW) | run 09, make power |
+| flops behind clock gates | 90% | 98.7% (7,974 of 8,075), and 7 of 7 macros | run 09, make power |
+| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | runs 08, 09, make scan-flush |
 | hold buffers at the tree / global route | (fewer) | 5,921 / 424; 6,840 / 91; 5,329 / not routed | runs 08, 09, 10 |
 | port registers from the mean after the tree, slow / fast (flow's measure) | 30 ps | 37.5 / 26.1; 10.4 / 15.1; 15.5 / 2.5 with the chain ends | runs 08, 09, 10 |
 | port registers from the mean at global route, slow / fast | 30 ps | 35.2 / 25.2; 8.6 / 15.0 | runs 08, 09 |
 | global route overflow | 0 | 0 on M1 to M7 (375,541 um; 424,327 um) | runs 08, 09 |
-| detailed routing | no marker | 0 markers after 7 iterations, 282,465 um | run 08 |
-| setup / hold, sign-off, func, routed | 0 ps | +130.6 ps SS; +27.2 ps SS, +6.0 ps FF | run 08, sign-off |
-| port registers and chain ends from the mean, routed | 30 ps (sign-off 45.2 ps) | **52.1 ps SS**, 39.3 ps TT, 32.6 ps FF | run 08, sign-off clocks |
-| clock-pin slew at TT, routed | 60 ps | 57.4 ps | run 08, sign-off clocks |
-| max slew, routed | 320 ps | 237.8 ps | run 08, sign-off electrical |
-| static IR drop | 3% | 2.56% VDD (17.9 mV), 1.61% VSS | run 08, sign-off ir |
-| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | run 08, sign-off drc |
-| total power in the sign-off's workload at TT (estimate) | | 38.83 mW (Liberty part and 20.0 mW macro allowance) | run 08, sign-off power |
+| detailed routing | no marker | 0 markers, 282,465 um; 0 markers, 331,301 um | runs 08, 09 |
+| setup / hold, sign-off, func, routed | 0 ps | +130.6 ps SS; +27.2 ps SS, +6.0 ps FF; run 09 +56.5; +20.3, +5.7 ps | runs 08, 09, sign-off |
+| port registers and chain ends from the mean, routed | 30 ps (sign-off 45.2 ps) | **52.1 ps SS**, 39.3 ps TT, 32.6 ps FF; **72.1, 55.7, 46.3 ps** on one chain end, 1 of 150 over | runs 08, 09, sign-off clocks |
+| functional port registers from the mean, routed, slow / fast (flow's measure) | 30 ps | 51.3 / 32.6; 13.0 / 16.9 ps | runs 08, 09 |
+| clock-pin slew at TT, routed | 60 ps | 57.4 ps; 50.0 ps | runs 08, 09, sign-off clocks |
+| max slew, routed | 320 ps | 237.8 ps; 254.5 ps | runs 08, 09, sign-off electrical |
+| static IR drop | 3% | 2.56% VDD (17.9 mV), 1.61% VSS; 2.26% VDD, **3.40% VSS** | runs 08, 09, sign-off ir |
+| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | runs 08, 09, sign-off drc |
+| routing rules | no marker | 0; **1** (M4 corner spacing) | runs 08, 09, sign-off routing |
+| total power in the sign-off's workload at TT (estimate) | | 38.83 mW; 39.36 mW (Liberty part and 20.0 mW macro allowance) | runs 08, 09, sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
 so are slack figures of paths through the macros.
@@ -116,7 +125,13 @@ Open:
   chain ends were stitched as before, and one of them,
   `u_cfg.g_gain[2].gain_q[10]`, stood 79.2 / 51.6 ps from the mean at the
   tree. The stitch of `faf8851` (run 10, at the tree only) brings every
-  chain end to a port register. Run 09's routed figures are not in yet.
+  chain end to a port register. Run 09 routed confirms the functional figure (13.0 / 16.9 ps), and its one
+  far chain end is the sign-off's only port-register failure (72.1 ps SS).
+* VSS drop 3.40% in run 09 (limit 3%) at a hold buffer of the input register
+  column at the west edge, about 7 um west of the first VSS M9 strap, where
+  the column puts the input paths' hold buffers; run 08 had 1.61%. Not fixed.
+* One M4 corner spacing marker in run 09's routing (sign-off routing), at
+  (68.481, 37.668) um, which the router did not report. Not fixed.
 * Setup after the tree falls with the port columns: run 10 has +4.8 ps on the
   path from `rst_q` at the southwest corner to the east lanes' root gate
   enables (run 09 +30.7 ps, +7.6 ps at global route). A reset pin nearer the
