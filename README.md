@@ -19,11 +19,12 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 ## Status
 
 The block is **not signed off**. RTL, model, bench, constraints and the flow
-are complete at full size, and the RTL is frozen (below). The one sign-off
-check that has not passed is clocks: the port registers, which the sign-off
-counts with the 16 scan chain ends (149 or 150 registers), must lie within
-45.2 ps (5% of the period) of the mean clock arrival, and the specification
-asks for 30 ps at every corner.
+are complete at full size, and the RTL is frozen (below). No run has passed
+the whole sign-off. Clocks has failed in every run: the port registers, which
+the sign-off counts with the 16 scan chain ends (149 or 150 registers), must
+lie within 45.2 ps (5% of the period) of the mean clock arrival, and the
+specification asks for 30 ps at every corner. The latest run, 09, also fails
+ir and routing.
 
 Run 08 ([runs/08-store-edge-route.rst](runs/08-store-edge-route.rst)) took
 the flow of `ff7c910` through `make signoff` in a clean clone: no router
@@ -39,8 +40,8 @@ fenced for global placement, each port register stands beside its pin in a
 column at the west or the east edge, and each side's port registers have a
 leaf buffer of their own on the trunk tap that puts them nearest the mean at
 both corners. The 134 functional port registers then lie 8.6 ps (slow) and
-15.0 ps (fast) from the mean at global route. Routed with no router marker and nothing for the ECO stage to repair, they
-lie 13.0 ps (slow) and 16.9 ps (fast) from the mean by the flow's own
+15.0 ps (fast) from the mean at global route. Routed with no router marker
+and nothing for the ECO stage to repair, they lie 13.0 ps (slow) and 16.9 ps (fast) from the mean by the flow's own
 measure. Its sign-off (SIGNOFF FAIL, 26 passed) leaves three items: one scan
 chain end, `u_cfg.g_gain[2].gain_q[10]`, 72.1 ps from the mean at SS (the
 other 149 within the bar), the VSS drop of 3.40% among the hold buffers of the
@@ -54,8 +55,9 @@ walked whole (hold buffers at the tree 5,329 against run 09's 6,840), and the
 chains start at input registers and end at output registers, so that all 150
 registers that the sign-off counts lie within 15.5 ps (slow) and 2.5 ps
 (fast) of the mean. `44c12a2` adds an ECO step that moves a chain end far from
-the mean. Neither is routed yet: the stages of `HEAD` differ from run 09's in
-the scan stitch and the ECO stage.
+the mean. Neither is routed yet: the stages of the commit that this README
+belongs to differ from run 09's in the scan stitch and the ECO stage, and
+the ir and routing failures of run 09 are not fixed.
 
 The table gives the figures of the runs it names; [runs/](runs/index.rst)
 has the details. Timing after the tree and at global route is the flow's own
