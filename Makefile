@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(wildcard constraints/*.sdc) flow/config.mk
 FLOORPLAN_INPUTS = flow/setup.tcl flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rail_stacks.tcl
 PLACE_INPUTS = flow/regions.tcl flow/pins.tcl flow/global_place.tcl flow/detail_place.tcl flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS = flow/cts_prepare.tcl flow/cts.tcl flow/timing_figures.tcl
+CTS_INPUTS = flow/setup.tcl flow/cts_prepare.tcl flow/cts.tcl flow/timing_figures.tcl
 ROUTE_INPUTS = flow/global_route_prepare.tcl flow/global_route.tcl flow/detail_route.tcl flow/timing_figures.tcl
 FINISH_INPUTS = flow/final.tcl flow/final_report.tcl flow/timing_figures.tcl
 
@@ -150,15 +150,27 @@ ci:
 	tests/ci.sh
 
 # a clean rebuild to GDS, the project's own scripts, then the whole sign-off, whose figures go to
-# runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target
+# runs/signoff.csv; a failing own script stops neither the others nor the sign-off, but fails the target.
+# Once the ECO stage is built, the views and the own scripts run beside the sign-off, each with its log
+# in $(ENDING); -o eco keeps them from rebuilding or restamping any stage while they run side by side
 OWN_CHECKS = check-views check-final scan-flush xcheck internal-check power
+ENDING = $(WORK)/ending
 
 signoff: eco
-	$(MAKE) --no-print-directory views
-	@status=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	@mkdir -p $(ENDING)
+	@rm -f $(ENDING)/*.log $(ENDING)/*.status
+	@for check in $(OWN_CHECKS); do \
+	  if [ $$check = check-views ]; then targets="views check-views"; else targets=$$check; fi; \
+	  ( status=PASS; for target in $$targets; do \
+	      $(MAKE) --no-print-directory -o eco $$target >> $(ENDING)/$$check.log 2>&1 || { status=FAIL; break; }; \
+	    done; echo $$status > $(ENDING)/$$check.status ) & \
 	done; \
-	signoff run signoff/bfc.toml --record || status=1; \
+	status=0; signoff run signoff/bfc.toml --record || status=1; \
+	wait; \
+	for check in $(OWN_CHECKS); do \
+	  echo "make signoff: $$check $$(cat $(ENDING)/$$check.status 2>/dev/null || echo FAIL), log $(ENDING)/$$check.log"; \
+	  grep -qx PASS $(ENDING)/$$check.status 2>/dev/null || { tail -5 $(ENDING)/$$check.log; status=1; }; \
+	done; \
 	exit $$status
 
 PICTURE_STAGE ?= 3_place

@@ -1,6 +1,36 @@
 source [file dirname [info script]]/timing_figures.tcl
+source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the x (um) of the cell origin that puts a cell of the given width midway between an M9 strap
+# of each supply net, nearest to x and inside the core: a clock buffer's current then runs at
+# most a quarter pitch along its M1 rails to a rail via stack of each net (run 09's input port
+# buffer, 5.3 um from its VSS stack at the west edge, dropped VSS by 3.4%)
+proc between_straps {block x width} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set left [expr {double([$core xMin]) / $dbu}]
+  set right [expr {double([$core xMax]) / $dbu}]
+  set origin [expr {$left + $::m9_offset + $::m9_pitch / 4}]
+  set step [expr {$::m9_pitch / 2}]
+  set best ""
+  set k [expr {int(floor(($x + $width / 2 - $origin) / $step)) - 2}]
+  foreach i {0 1 2 3 4} {
+    set middle [expr {$origin + ($k + $i) * $step}]
+    set origin_x [expr {$middle - $width / 2}]
+    if {$origin_x < $left + 0.5 || $origin_x + $width > $right - 0.5} {
+      continue
+    }
+    if {$best eq "" || abs($origin_x - $x) < abs($best - $x)} {
+      set best $origin_x
+    }
+  }
+  if {$best eq ""} {
+    error "between_straps: no place between straps near x = $x"
+  }
+  return $best
+}
 
 # srams back on their clock gates
 foreach {inst_name net_name} $::sram_clock_pins {
@@ -105,6 +135,8 @@ foreach net $clock_nets {
     set pins [lmap sink $members {get_pins [[[lindex $sink 0] getInst] getName]/CLK}]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members] / double($dbu)}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members] / double($dbu)}]
+    set width [expr {[[[ord::get_db] findMaster BUFx8_ASAP7_75t_L] getWidth] / double($dbu)}]
+    set centre_x [between_straps $block $centre_x $width]
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
       -location [list $centre_x $centre_y] -buffer_name clkleaf_$leaf_buffers -net_name clkleafnet_$leaf_buffers
     incr leaf_buffers
@@ -318,6 +350,8 @@ proc hang_side {name cells taps} {
   }
   estimate_parasitics -placement
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
+  set width [expr {[[[ord::get_db] findMaster BUFx12_ASAP7_75t_L] getWidth] / double($dbu)}]
+  set centre_x [between_straps $block $centre_x $width]
   insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
     -location [list $centre_x $centre_y] -buffer_name clkport_$name -net_name clkportnet_$name
   set buffer [driver_of [[lindex $iterms 0] getNet]]
@@ -379,6 +413,8 @@ dict for {key members} $groups {
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
     # the hangs above changed the database under the timer (EST-0104 without this)
     estimate_parasitics -placement
+    set width [expr {[[[ord::get_db] findMaster BUFx8_ASAP7_75t_L] getWidth] / double($dbu)}]
+    set centre_x [between_straps $block $centre_x $width]
     insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L \
       -location [list $centre_x $centre_y] -buffer_name clkport_$leaf_buffers -net_name clkportnet_$leaf_buffers
     incr leaf_buffers
