@@ -724,8 +724,12 @@ on the floorplan's grid, macros empty, found only rules that the sign-off
 counts as stock (M5.W.2, M8 width and spacing, V-to-metal alignment).
 
 Static IR drop must be at most 3% per rail, which is 21 mV at 0.7 V. The block
-is flat, so the whole 21 mV belongs to its one level. With M9 pairs every
-20 um the M1 rails drop about 8 mV by estimate. For the IR analysis each
+is flat, so the whole 21 mV belongs to its one level. The M9 straps of each
+net repeat every 10 um, so a cell lies at most 5 um of M1 rail from a stack of
+each net. That is enough for logic cells, but a BUFx12 clock buffer draws
+about 50 uA and drops 24 mV over 5 um of rail (run 09). The port and leaf
+clock buffers that the tree script adds are therefore placed midway between
+a VDD and a VSS strap. For the IR analysis each
 ``fakeram7_128x64`` and ``fakeram_256x64`` draws 3 mW and the
 ``fakeram7_256x32`` 2 mW.
 
