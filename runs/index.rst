@@ -140,3 +140,13 @@ without taps.
      - not run
      - 50,771 placed, 5,329 hold buffers
      - not recorded
+   * - `11 <11-closing.rst>`_ closing run, SIGNOFF PASS
+     - 57e0306
+     - GDS and the whole sign-off with --record, then --release
+     - +46.5 routed (sign-off)
+     - 0
+     - +36.5 slow, +1.4 fast routed (sign-off)
+     - 0
+     - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule (50 of 247 windows)
+     - 50,771 placed, 5,343 + 85 hold buffers
+     - 8,898 cells, routed (sign-off)

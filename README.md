@@ -9,92 +9,67 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Layout of run 09 after global route, units coloured as the legend gives](runs/09-data-flow-grt.png)
+![Layout of run 11, routed, units coloured as the legend gives](runs/11-closing.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
 that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 [doc/integration.rst](doc/integration.rst) has the notes for the top level.
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. RTL, model, bench, constraints and the flow
-are complete at full size, and the RTL is frozen (below). No run has passed
-the whole sign-off. Clocks has failed in every run: the port registers, which
-the sign-off counts with the 16 scan chain ends (149 or 150 registers), must
-lie within 45.2 ps (5% of the period) of the mean clock arrival, and the
-specification asks for 30 ps at every corner. The latest run, 09, also fails
-ir and routing.
+The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and
+none open, in run 11 ([runs/11-closing.rst](runs/11-closing.rst)). Release
+1.0 is commit `60eee4d`, the checkout that the sign-off of run 11 read.
 
-Run 08 ([runs/08-store-edge-route.rst](runs/08-store-edge-route.rst)) took
-the flow of `ff7c910` through `make signoff` in a clean clone: no router
-marker, nothing for the ECO stage to repair, SIGNOFF OPEN with 28 checks
-passed (slack in both modes at every corner, equiv, rtl, gatesim, lvs traced,
-drc on 50 of 247 windows, electrical, ir, power, mutants, coverage and the
-rest) and clocks open at 52.1 ps at SS (39.3 ps TT, 32.6 ps FF). The project's
-own checks passed on its final database.
+Run 11 is `make signoff NUM_CORES=8` in a clean clone at `1470255`. Its
+sign-off failed only on the three rows of signoff/pending that named run
+09's failures, since each of those checks now passed. With the rows removed
+(`60eee4d`, no stage input changed), `signoff run signoff/bfc.toml --record`
+on the same build gave SIGNOFF PASS and wrote runs/signoff.csv. `signoff run
+signoff/bfc.toml --release` on that build then gave SIGNOFF PASS with 30
+checks passed, its record check finding all 19 figures of runs/signoff.csv
+again. Every stage input of the release commit is as in
+`1470255`; a clean `make signoff` of the release commit itself was not run.
+signoff/pending is empty.
 
-Run 09 ([runs/09-data-flow.rst](runs/09-data-flow.rst)) is the fix at the
-cause, in a clean clone at `8ff1b39`: the merge engine and the collector are
-fenced for global placement, each port register stands beside its pin in a
-column at the west or the east edge, and each side's port registers have a
-leaf buffer of their own on the trunk tap that puts them nearest the mean at
-both corners. The 134 functional port registers then lie 8.6 ps (slow) and
-15.0 ps (fast) from the mean at global route. Routed with no router marker
-and nothing for the ECO stage to repair, they lie 13.0 ps (slow) and 16.9 ps (fast) from the mean by the flow's own
-measure. Its sign-off (SIGNOFF FAIL, 26 passed) leaves three items: one scan
-chain end, `u_cfg.g_gain[2].gain_q[10]`, 72.1 ps from the mean at SS (the
-other 149 within the bar), the VSS drop of 3.40% among the hold buffers of the
-input register column at the west edge (VDD 2.26%), and one M4 corner spacing
-marker that the router did not report. The project's own checks passed on its
-final database.
+The hand-off views come from run 11's final database with `make views`
+(build/views: bfc.gds, bfc.lef, bfc_slow.lib, bfc_fast.lib, bfc.v, bfc.spef,
+bfc_func.sdc, bfc_shift.sdc), and `make check-views` passed on them.
+doc/integration.rst gives run 11's figures for the top level.
 
-Run 10 ([runs/10-chain-order-tree.rst](runs/10-chain-order-tree.rst)) checks
-two later changes of the scan stitch at the clock tree: each clock group is
-walked whole (hold buffers at the tree 5,329 against run 09's 6,840), and the
-chains start at input registers and end at output registers, so that all 150
-registers that the sign-off counts lie within 15.5 ps (slow) and 2.5 ps
-(fast) of the mean. `44c12a2` adds an ECO step that moves a chain end far from
-the mean. Neither is routed yet: the stages of the commit that this README
-belongs to differ from run 09's in the scan stitch and the ECO stage, and
-the ir and routing failures of run 09 are not fixed.
+The table gives the figures of run 11 unless it names another source. Timing
+after the tree and at global route is the flow's own (estimated parasitics),
+not the sign-off's.
 
-The table gives the figures of the runs it names; [runs/](runs/index.rst)
-has the details. Timing after the tree and at global route is the flow's own
-(estimated parasitics), not the sign-off's.
-
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
 | throughput | 9 cycles a frame | 9 | bench, test=workload |
 | latency, first input beat to first output beat | 30 cycles | 25 | bench, test=workload |
 | merge fills the shadow bank after the marker | 2,048 cycles | 359 (first frame with new weights) | bench, test=workload |
-| bit-exact against the model | every beat | ten runs; also on the routed netlist | signoff bench, gatesim (run 08) |
-| coverage, lines and branches | 90% | 100% and 100% | signoff coverage, in CI |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +140.0 ps; +124.5 ps with the fences | runs 08, 09 |
-| synthesized / placed cells | about 50,000 placed | 51,665 / 50,367; 50,732 | runs 08, 09 |
+| bit-exact against the model | every beat | ten runs; also on the routed netlist | sign-off bench, gatesim |
+| coverage, lines and branches | 90% | 100% and 100% | sign-off coverage, in CI |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +119.0 ps | flow, detailed placement |
+| synthesized / placed cells | about 50,000 placed | 51,658 / 50,771 | sign-off, flow |
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros | outline at freeze |
-| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals (run 08) |
-| SLVT share of logic cells | 25% | 9.25%; 8.98% on the final database | runs 08, 09, check-final |
-| full load at TT, merge at its share of a symbol (estimate) | | 30.624 mW (steady 30.504, merge window 43.710), routed | run 09, make power |
-| idle power / full load at TT (estimate) | 15% | 8.2% (2.513 of 30.624 mW) | run 09, make power |
-| one beam / full load at TT (estimate) | 60% | 49.0% (15.003 mW) | run 09, make power |
-| flops behind clock gates | 90% | 98.7% (7,974 of 8,075), and 7 of 7 macros | run 09, make power |
-| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | runs 08, 09, make scan-flush |
-| hold buffers at the tree / global route | (fewer) | 5,921 / 424; 6,840 / 91; 5,329 / not routed | runs 08, 09, 10 |
-| port registers from the mean after the tree, slow / fast (flow's measure) | 30 ps | 37.5 / 26.1; 10.4 / 15.1; 15.5 / 2.5 with the chain ends | runs 08, 09, 10 |
-| port registers from the mean at global route, slow / fast | 30 ps | 35.2 / 25.2; 8.6 / 15.0 | runs 08, 09 |
-| global route overflow | 0 | 0 on M1 to M7 (375,541 um; 424,327 um) | runs 08, 09 |
-| detailed routing | no marker | 0 markers, 282,465 um; 0 markers, 331,301 um | runs 08, 09 |
-| setup / hold, sign-off, func, routed | 0 ps | +130.6 ps SS; +27.2 ps SS, +6.0 ps FF; run 09 +56.5; +20.3, +5.7 ps | runs 08, 09, sign-off |
-| port registers and chain ends from the mean, routed | 30 ps (sign-off 45.2 ps) | **52.1 ps SS**, 39.3 ps TT, 32.6 ps FF; **72.1, 55.7, 46.3 ps** on one chain end, 1 of 150 over | runs 08, 09, sign-off clocks |
-| functional port registers from the mean, routed, slow / fast (flow's measure) | 30 ps | 51.3 / 32.6; 13.0 / 16.9 ps | runs 08, 09 |
-| clock-pin slew at TT, routed | 60 ps | 57.4 ps; 50.0 ps | runs 08, 09, sign-off clocks |
-| max slew, routed | 320 ps | 237.8 ps; 254.5 ps | runs 08, 09, sign-off electrical |
-| static IR drop | 3% | 2.56% VDD (17.9 mV), 1.61% VSS; 2.26% VDD, **3.40% VSS** | runs 08, 09, sign-off ir |
-| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | runs 08, 09, sign-off drc |
-| routing rules | no marker | 0; **1** (M4 corner spacing) | runs 08, 09, sign-off routing |
-| total power in the sign-off's workload at TT (estimate) | | 38.83 mW; 39.36 mW (Liberty part and 20.0 mW macro allowance) | runs 08, 09, sign-off power |
+| die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals |
+| SLVT share of logic cells | 25% | 9.21% (5,366 of 58,238) | check-final |
+| global route overflow | 0 | 0 on M1 to M7, 423,622 um | flow |
+| detailed routing | no marker | 0 markers, 331,403 um, 587,885 vias | flow, sign-off routing |
+| setup / hold, func, routed | 0 ps | +46.5 ps SS; +36.5 ps SS, +14.2 ps TT, +1.4 ps FF | sign-off slack |
+| port registers from the mean clock arrival, routed | 30 ps (sign-off 45.2 ps) | 24.9 ps SS, 21.2 ps TT, 17.8 ps FF, 0 of 134 over | sign-off clocks |
+| clock-pin slew at TT, routed | 60 ps | 55.9 ps | sign-off clocks |
+| max slew, routed | 320 ps | 291.3 ps (an SE pin) | sign-off electrical |
+| static IR drop | 3% | 1.44% VDD (10.1 mV), 2.50% VSS (17.5 mV) | sign-off ir |
+| DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | sign-off drc |
+| full load at TT, merge at its share of a symbol (estimate) | | 30.569 mW (steady 30.449, merge window 43.625) | make power |
+| idle power / full load at TT (estimate) | 15% | 8.3% (2.547 mW) | make power |
+| one beam / full load at TT (estimate) | 60% | 49.1% (15.008 mW) | make power |
+| flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | make power |
+| scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | make scan-flush |
+| hold buffers at the tree / global route | (fewer) | 5,343 / 85 | flow |
+| total power in the sign-off's workload at TT (estimate) | | 39.36 mW (Liberty part and 20.0 mW macro allowance) | sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
 so are slack figures of paths through the macros.
@@ -108,51 +83,33 @@ failing test, named in its commit message. The die outline fixed with it is
 utilization of the core less the keep-out by cells and macros (doc/plan.rst,
 section Outline).
 
-## Open items and known weaknesses
+## Known weaknesses
 
-Done: the specification with its floorplan and clocking, the interface, the
-review table with both reviews and the three-beam review, the model, the
-three-beam RTL at full size, the bench with ten runs and the internal-rules
-bench, the constraints by mode, the flow from synthesis to GDS with its ECO
-stage and CI gates, coverage in CI, RTL freeze, the hand-off views with their
-check, the routed power table with the merge at its share, the integration
-figures, and two clean `make signoff` runs of the whole design with their
-records (runs 07 and 08).
+Nothing fails. These are the thin margins and the parts that were not
+checked in full.
 
-Open:
-
-* Port registers against the mean clock arrival (sign-off clocks, and the
-  specification's 30 ps). Run 08 stands at 52.1 ps at SS. Run 09 puts the
-  134 functional port registers at 8.6 / 15.0 ps at global route; its
-  chain ends were stitched as before, and one of them,
-  `u_cfg.g_gain[2].gain_q[10]`, stood 79.2 / 51.6 ps from the mean at the
-  tree. The stitch of `faf8851` (run 10, at the tree only) brings every
-  chain end to a port register. Run 09 routed confirms the functional figure (13.0 / 16.9 ps), and its one
-  far chain end is the sign-off's only port-register failure (72.1 ps SS).
-* VSS drop 3.40% in run 09 (limit 3%) at a hold buffer of the input register
-  column at the west edge, about 7 um west of the first VSS M9 strap, where
-  the column puts the input paths' hold buffers; run 08 had 1.61%. Not fixed.
-* One M4 corner spacing marker in run 09's routing (sign-off routing), at
-  (68.481, 37.668) um, which the router did not report. Not fixed.
-* Setup after the tree falls with the port columns: run 10 has +4.8 ps on the
-  path from `rst_q` at the southwest corner to the east lanes' root gate
-  enables (run 09 +30.7 ps, +7.6 ps at global route). A reset pin nearer the
-  middle of the south edge would shorten it; not tried.
-* The fences cost wire: 424,327 um at global route in run 09 against
-  375,541 um in run 08.
-* The ECO step that moves a far chain end (`44c12a2`) ran on a copy of run
-  07's final database and moved five ends; its reroute was stopped before the
-  end, so it is not proven through detailed routing.
-* Hold buffers: 1,309 of run 07's 1,524 buffered scan links met hold without
-  their buffers, which the 15 ps hold margin and the derate on the unshared
-  clock path called for. About 1,300 buffers sit on the merge engine's writes
-  into `u_weights`, whose write gates are clocked about 100 ps after the
-  merge registers at the fast corner, and 1,600 to 2,200 at the macro inputs
-  for the fakeram views' 50 ps hold time. Neither is changed.
-* doc/integration.rst gives run 07's figures; it is written by `make
-  integration` and is not yet made again from a later run.
-* drc runs on 50 of the die's 247 windows, as the sign-off draws them; the
-  rest of the die was not checked.
+* Hold at FF is +1.4 ps, on the scan link from `u_output.out_sym` to
+  `u_cfg.g_gain[14].gain_q[17]`'s scan input, timed in the func mode. Flat
+  timing at a top level can read hold inside a block a few ps worse than the
+  block alone, so the top must time it again.
+* The clock-pin slew at TT is 55.9 ps against 60 ps, and the VSS drop 2.50%
+  against 3%, at the hold buffers of the input register column at the west
+  edge, 6.5 um of M1 rail from the first VSS stack.
+* drc runs on 50 of the die's 247 windows, as the sign-off draws them. The
+  rest of the die was not checked by the deck.
+* The ECO stage's chain-end swap (`44c12a2`) was not needed in run 11. Its
+  trial on run 09's final database moved two ends, and the reroute that
+  followed was stopped in its first pass after 55 minutes, so it is not
+  proven through detailed routing.
+* The fences of global placement cost wire: 423,622 um at global route in run
+  11 against 375,541 um in run 08, which had none.
+* Hold buffers: the clock tree adds about 5,300. On run 07's final database
+  1,309 of the 1,524 buffered scan links met hold without their buffers,
+  which the 15 ps hold margin and the derate on the unshared clock path
+  called for. About 1,300 sit on the merge engine's writes into `u_weights`,
+  whose write gates are clocked about 100 ps after the merge registers at the
+  fast corner, and 1,600 to 2,200 at the macro inputs for the fakeram views'
+  50 ps hold time. Neither is changed.
 * The specification keeps data registers through a reset, but the RTL opens
   nearly every clock gate while `rst_q` is high, those over data registers
   alone included (lane operands, multiplier stages and accumulators, the
@@ -162,22 +119,6 @@ Open:
   in a probe of the RTL at `870309e`).
   No output depends on them before a fresh load. The RTL is frozen, so
   neither the enables nor the specification has been changed.
-
-The run 06 failures were read and fixed before run 07: the rail via stacks
-broke four deck rules (M2 and M8 pads now large enough, a stack under an M8
-strap of its own net ends in it), the macro via arrays broke M7.W.2 (held to
-six columns), the tie-driven scan_out ports had no buffer, routed slews
-exceeded the limit (25% slew margin in repair_design), and equiv and rtl
-found a real fault: the clock-tree script, counting scan chain heads as port
-registers, had moved stage gates nested under a unit's root gate onto the
-trunk, past the root gate's enable (868 registers on this session's
-placement; the bench had not shown it). The script now keeps every pin behind
-a clock gate on its branch and leaves the scan ports out.
-
-The clock tree adds 5,300 to 6,900 hold buffers. On run 07's final database
-`flow/hold_buffers.tcl` traced all 5,691: 2,099 end at scan inputs, 2,001 at
-functional D pins and 1,591 at macro pins. The flow leaves scan_en free, so
-that shift paths get hold repair.
 
 Three mutants survive the sign-off's default draw (`signoff run
 signoff/bfc.toml --only lock,design,bench,mutants` at `870309e`: 29 of 30 and
@@ -212,12 +153,12 @@ unnamed cell there belongs to a unit when every register, clock gate or macro
 that its output reaches through unnamed logic is that unit's, and is shared
 otherwise.
 
-The sign-off's power figure (38.708 mW in run 07) is measured differently.
+The sign-off's power figure (39.36 mW in run 11) is measured differently.
 Its locked limits add 20.0 mW for the seven macros (macro_mw) to Liberty
 power, and its activity covers the whole test=workload run from reset on. In
 that run 62% of the cycles come before the first frame with beams on, and 67%
-of the rest lie in merges, so its Liberty part (18.708 mW) lies below full
-load here.
+of the rest lie in merges, so its Liberty part (19.36 mW in run 11) lies
+below full load here.
 
 ## The project's own checks
 
@@ -262,7 +203,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 | flow/ | the make-driven Tcl flow: floorplan, pins, power grid, scan, placement, clock tree, routing, ECO |
 | power/ | three-workload power ratios and the gated-flop share |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records with layout pictures |
 
 ## Tools
@@ -292,11 +233,11 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 final database alone), `check-views`, `check-final`, `scan-flush`,
 `power-estimate`, `power`, `picture`, `integration` (the top level's figures
 in build/integration from the final database and the sign-off's report), and
-`make signoff`, which rebuilds everything to GDS, writes the views, runs the
+`make signoff`, which rebuilds everything to GDS and then runs the views, the
 project's own scripts (check-views, check-final, scan-flush, xcheck,
-internal-check, power; a failing one does not stop the others) and then the
-whole sign-off with `--record`, which writes runs/signoff.csv. Build output
-goes to build/.
+internal-check, power; a failing one does not stop the others, each logs to
+build/flow/ending) and the whole sign-off with `--record`, which writes
+runs/signoff.csv, side by side. Build output goes to build/.
 
 `make power POWER_NETLIST=X.v POWER_SPEF=X.spef` measures another routed
 netlist and makes no flow stage, and `POWER_SIGNOFF_REPORT=` naming a
