@@ -20,7 +20,9 @@ that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 
 The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and
 none open, in run 11 ([runs/11-closing.rst](runs/11-closing.rst)). Release
-1.0 is commit `60eee4d`, the checkout that the sign-off of run 11 read.
+1.0 is commit `60eee4d`, the checkout that the sign-off of run 11 read. The
+commits after it add only the run record, runs/signoff.csv as that sign-off
+wrote it, this README and the integration notes.
 
 Run 11 is `make signoff NUM_CORES=8` in a clean clone at `1470255`. Its
 sign-off failed only on the three rows of signoff/pending that named run
