@@ -8,10 +8,11 @@ sends them east as partial sums, which are added outside the block. The block
 is flat, on one clock ``clk`` at 1105.92 MHz (904.2 ps), with a die of
 187.164 um by 124.740 um.
 
-The figures below come from run 07, from its final database (the ECO variant,
-with its SPEF) and its sign-off report, and are written by
-``make integration`` into build/integration. They will be replaced by the
-closing run's figures.
+The figures below come from run 11, the closing run. They are taken from its
+final database (the ECO stage's result, with its SPEF) and from its sign-off
+report, which gave SIGNOFF PASS with 29 checks passed. ``make integration``
+writes them into build/integration, ``make power`` writes the power table and
+``make check-views`` the views figures.
 
 Views
 =====
@@ -59,7 +60,8 @@ The Liberty files are written by ``write_timing_model`` from the func
 constraints with these changes, which the parent needs:
 
 * ``clk`` has no driving cell. The parent drives the pin from its own tree,
-  and a driving cell would add its delay (about 25 ps at SS, run 07) to every arc.
+  and a driving cell would add its delay to every arc (18.0 ps at SS with the
+  pin's wire, run 11).
 * No port has a load. The pin capacitance and the output tables already hold
   what the parent connects, and a load in the constraints would be counted
   twice (5 fF on every pin).
@@ -67,9 +69,9 @@ constraints with these changes, which the parent needs:
   ``clk``.
 
 Each data input keeps its BUFx4_ASAP7_75t_L driving cell, so the setup and
-hold arcs include its delay into the pin (about 25 ps at SS, run 07). A parent that
-times its own driver into the pin counts that delay twice, which is pessimistic
-for setup and optimistic for hold by the same amount.
+hold arcs include its delay into the pin. A parent that times its own driver
+into the pin counts that delay twice, which is pessimistic for setup and
+optimistic for hold by the same amount.
 
 ``write_timing_model`` leaves out the timing derates (5% on cells and nets,
 10% on the SRAM macros). The setup and hold arcs are therefore set again from
@@ -86,10 +88,30 @@ final database with its SPEF and from the same constraints, reads the slack
 at each port, and requires every arc of each Liberty file to
 lie within 5 ps of it. Setup and hold arcs are single values, and
 the clock-to-output table is read at the constraints' 5 fF, so an honest view
-differs only by rounding. A view written with the clock driver is off by about 20 ps
-(run 07), and one from the other corner by more. The check also requires the LEF
-and the GDS to give the database's outline and the same pin shapes on the same
-layers, and with them the same sides.
+differs only by rounding. A view written with the clock driver is off by that
+driver's delay, and one from the other corner by more. The check also requires
+the LEF and the GDS to give the database's outline and the same pin shapes on
+the same layers, and with them the same sides.
+
+On run 11 the check passed. The LEF and the GDS give the outline of
+187.164 um by 124.740 um and the database's 154 pins in 263 shapes (66 on M4
+west, 67 on M4 east, 19 on M5 south and 111 supply shapes on M9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - arcs
+     - largest difference
+     - clock to output, late less early
+   * - ``bfc_slow.lib``
+     - 450
+     - 0.00 ps
+     - up to 73.3 ps (``out_err`` fall)
+   * - ``bfc_fast.lib``
+     - 450
+     - 0.00 ps
+     - up to 41.3 ps (``out_err`` fall)
 
 Pins
 ====
@@ -97,7 +119,7 @@ Pins
 Every signal pin is a 24 nm by 84 nm shape at the die edge, on M4 on the west
 and east edges and on M5 on the south edge. The north edge has no pin.
 Positions are pin centres in um, from the south on the west and east edges and
-from the west on the south edge.
+from the west on the south edge. The table gives run 11's pins.
 
 .. list-table::
    :header-rows: 1
@@ -114,23 +136,23 @@ from the west on the south edge.
      - M4
      - ``in_valid``, ``in_sym``, ``in_data``
      - 66
-     - ``in_data[25]`` at 78.636
-     - ``in_data[29]`` at 115.980
-     - 0.096 um in 28 of 65 gaps, wider elsewhere
+     - ``in_data[11]`` at 11.436
+     - ``in_data[9]`` at 30.636
+     - 0.096 um in 44 of 65 gaps, 0.192 um in 7
    * - south
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
      - ``scan_in[0]`` at 0.780
-     - ``scan_out[0]`` at 84.012
-     - 0.096 um in 10 of 18 gaps
+     - ``scan_out[3]`` at 185.580
+     - 0.096 um in 11 of 18 gaps
    * - east
      - M4
      - ``out_valid``, ``out_sym``, ``out_data``, ``out_err``
      - 67
-     - ``out_data[42]`` at 20.940
-     - ``out_err`` at 86.124
-     - 0.096 um in 25 of 66 gaps, 0.192 um in 16
+     - ``out_data[56]`` at 20.940
+     - ``out_data[11]`` at 31.500
+     - 0.096 um in 49 of 66 gaps, 0.192 um in 8
 
 The pin placer orders the pins of a bus by the places of the registers behind
 them, not by bit, so the order on each edge must be taken from the pin list,
@@ -145,26 +167,28 @@ edge, layer, position and box. The single-bit ports lie as follows.
      - position
    * - ``clk``
      - south
-     - 58.380
+     - 2.028
    * - ``rst_n``
      - south
-     - 80.172
+     - 3.276
    * - ``scan_en``
      - south
-     - 1.932
+     - 1.836
    * - ``in_valid``, ``in_sym``
      - west
-     - 93.900, 93.996
+     - 29.388, 29.196
    * - ``out_valid``, ``out_sym``, ``out_err``
      - east
-     - 40.428, 77.580, 86.124
+     - 26.604, 28.908, 27.564
 
 On the south edge the order from the west is ``scan_in[0]`` to ``scan_in[7]``
-(0.780 to 1.452), ``scan_out[4]``, ``scan_out[5]``, ``scan_out[2]``,
-``scan_en``, ``scan_out[6]`` (4.236), ``scan_out[7]`` (35.148),
-``scan_out[3]`` (51.852), ``clk``, ``scan_out[1]`` (77.772), ``rst_n`` and
-``scan_out[0]``. The topmost east pin, ``out_err``, lies 1.086 um below the
-keep-out.
+(0.780 to 1.452), ``scan_en``, ``clk`` and ``rst_n``. The scan outputs lie
+together at the east end of that edge, from 184.620 to 185.580, in the order
+``scan_out[0]``, ``scan_out[5]``, ``scan_out[6]``, ``scan_out[4]``,
+``scan_out[2]``, ``scan_out[1]``, ``scan_out[7]`` and ``scan_out[3]``. The
+data pins of the west and east edges lie in a band between 11.4 um and
+31.5 um from the south edge, and the topmost east pin, ``out_data[11]``, lies
+55.710 um below the keep-out.
 
 Port budgets
 ============
@@ -202,7 +226,7 @@ the top level's tree brings ``clk`` to the block's pin early by the block's
 insertion delay, so that the block's mean arrival meets the arrival at the
 neighbours' port registers. The table gives the arrivals in ps after the edge
 at the pin, midway between early and late, as the port delays count them, in
-``func`` with the routed parasitics (run 07). Each corner was loaded in a
+``func`` with the routed parasitics (run 11). Each corner was loaded in a
 session of its own.
 
 .. list-table::
@@ -216,43 +240,81 @@ session of its own.
      - latest
      - spread
    * - SS
-     - 28.6
-     - 389.6
-     - 412.6
-     - 392.1
-     - 444.8
-     - 52.7
+     - 18.0
+     - 417.3
+     - 410.4
+     - 392.5
+     - 419.3
+     - 26.8
    * - TT
-     - 22.4
-     - 289.0
-     - 307.2
-     - 292.6
-     - 330.8
-     - 38.2
+     - 13.9
+     - 312.1
+     - 309.2
+     - 290.8
+     - 318.9
+     - 28.1
    * - FF
-     - 19.3
-     - 232.6
-     - 248.0
-     - 236.1
-     - 267.9
-     - 31.8
+     - 11.7
+     - 252.7
+     - 252.3
+     - 234.9
+     - 262.7
+     - 27.8
 
 The first column is the delay of the SDC's driving cell and the pin's wire up
 to the tree's root buffer. The top level's own buffer takes its place, so the
-tree inside the block adds 361.0 ps at SS, 266.6 ps at TT and 213.3 ps at FF
+tree inside the block adds 399.3 ps at SS, 298.2 ps at TT and 241.0 ps at FF
 from the root buffer to the mean.
 
 Port registers are the 134 registers that meet a functional port (``in_*``,
 ``out_*`` and ``rst_n``). The scan ports are left out, since ``scan_en`` is
-held at 0 in ``func``. Every port register is clocked later than the mean, and
-the latest lies 55.2 ps after it at SS (``u_collector.beat_data[62]``),
-41.8 ps at TT (the same register) and 35.3 ps at FF (``u_output.out_err``).
-The target of 30 ps from the mean (*Afognak-BFC specification*, section
-"Timing budget") is therefore missed at every corner in run 07. The sign-off's
-clocks check allows 45.2 ps, 5% of the period, and failed at SS. It counts 150
-port registers, as many as these 134 and the 16 scan chain ends. The block's
-own slack is met with these offsets, because its port delays count from the
-mean.
+held at 0 in ``func``. Every scan chain starts at an input register and ends
+at an output register, so the 16 chain ends are among the 134. The port
+register farthest from the mean is ``u_output.out_err``, clocked 24.9 ps
+before it at SS, 21.2 ps at TT and 17.8 ps at FF (sign-off, run 11). These are
+the sign-off's figures from unrounded arrivals, and they can differ from the
+table by 0.1 ps. The latest port registers are input registers of
+``u_collector.beat_data``, 2.0 ps after the mean at SS, 6.8 ps at TT and
+10.0 ps at FF. Every port
+register is therefore within the target of 30 ps from the mean
+(*Afognak-BFC specification*, section "Timing budget") at every corner in
+run 11. The sign-off's clocks check allows 45.2 ps, 5% of the period, counts
+the same 134 registers and passed at every corner.
+
+The block's own slack is met with these offsets, because its port delays count
+from the mean. The sign-off gives the following worst slack in ``func`` in ps
+(run 11). Paths through the SRAM macros rest on their typical-only views, so
+their slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - output setup
+     - output hold
+   * - SS
+     - +46.5
+     - +36.5
+     - +269.2
+     - +71.5
+   * - TT
+     - +265.2
+     - +14.2
+     - +337.0
+     - +45.3
+   * - FF
+     - +368.4
+     - +1.4
+     - +374.1
+     - +29.5
+
+The worst setup path at SS runs from ``u_collector.beat_sym`` to the enable of
+the clock gate ``u_raw1.u_request.u_request_gate.u_icg``. Hold at FF inside the
+block has +1.4 ps on a scan link, from ``u_output.out_sym`` to
+``u_cfg.g_gain[14].gain_q[17]/SI`` (sign-off, run 11), so a top-level flat
+analysis, which can read internal hold a few ps worse, should recheck it.
 
 Reset
 =====
@@ -287,7 +349,9 @@ eight chains run from ``scan_in[k]`` to ``scan_out[k]`` through all 8,075
 flops. Every flop is an ``SDFHx1``, which has only the inverting output QN, so
 each stage inverts, and a chain of even length gives its input back
 uninverted. No inverter lies on a chain. The buffers on a chain are hold
-buffers and the port buffers.
+buffers and the port buffers. Each chain starts at an input register
+(``u_collector.beat_data``) and ends at an output register
+(``u_output.out_data``). The table gives run 11's chains.
 
 .. list-table::
    :header-rows: 1
@@ -298,41 +362,42 @@ buffers and the port buffers.
      - ``scan_out[k]`` against ``scan_in[k]``
    * - 0
      - 1,010
-     - 238
+     - 196
      - not inverted
    * - 1
      - 1,010
-     - 164
+     - 147
      - not inverted
    * - 2
      - 1,010
-     - 256
+     - 163
      - not inverted
    * - 3
      - 1,009
-     - 478
+     - 291
      - inverted
    * - 4
      - 1,009
-     - 556
+     - 394
      - inverted
    * - 5
      - 1,009
-     - 336
+     - 349
      - inverted
    * - 6
      - 1,009
-     - 247
+     - 175
      - inverted
    * - 7
      - 1,009
-     - 140
+     - 81
      - inverted
 
 The chains were traced from each ``scan_in[k]`` through buffers and inverters
-to the next scan input, and the run's scan flush shifted a pattern through all
-eight on the routed netlist. Shift timing at 10 ns, with constraints/bfc_shift.sdc
-and the routed parasitics, gives the following slack in ps (run 07).
+to the next scan input, and the scan flush of run 11 shifted 200 pattern bits
+through all eight chains on the final netlist. Shift timing at 10 ns, with
+constraints/bfc_shift.sdc and the routed parasitics, gives the following slack
+in ps (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -342,21 +407,24 @@ and the routed parasitics, gives the following slack in ps (run 07).
      - TT setup / hold
      - FF setup / hold
    * - register to scan input
-     - 9,578.9 / 24.8
-     - 9,701.8 / 15.5
-     - 9,771.5 / 8.2
+     - 9,616.2 / 36.5
+     - 9,714.5 / 14.2
+     - 9,764.9 / 1.4
    * - from ``scan_in``
-     - 5,742.5 / 22.7
-     - 5,809.9 / 21.3
-     - 5,847.7 / 13.3
+     - 5,741.2 / 50.5
+     - 5,810.9 / 23.0
+     - 5,851.9 / 9.6
    * - to ``scan_out``
-     - 5,693.8 / 97.8
-     - 5,771.6 / 62.5
-     - 5,816.0 / 44.2
+     - 5,847.0 / 86.5
+     - 5,888.2 / 59.8
+     - 5,909.9 / 42.3
    * - every path in ``shift``
-     - 5,672.8 / 22.4
-     - 5,764.8 / 15.5
-     - 5,812.0 / 6.0
+     - 5,691.0 / 36.5
+     - 5,777.0 / 14.2
+     - 5,826.2 / 1.4
+
+The worst hold link at TT and FF ends at ``u_cfg.g_gain[14].gain_q[17]/SI``,
+the same link as in ``func``.
 
 The kit's clock gate carries a condition on its clock arc that leaves every
 gated register without a clocked check in OpenSTA once ``scan_en`` is held at
@@ -370,7 +438,8 @@ Keep-out
 ========
 
 The northeast corner, 25% of the width by 30% of the height, is kept free for
-the ADC sampling-clock PLL. The database holds it as follows (run 07).
+the ADC sampling-clock PLL. The database holds it as follows (run 11). No
+cell and no signal wire of the block lies in it.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +464,7 @@ Power grid
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, each over the
 full height of the die. The straps are joined to M8, through via stacks to the
 cells' M1 rails, and from above to the macros' M4 stripes. No supply wiring is
-added on M2 to M7.
+added on M2 to M7. The table gives run 11's grid.
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +500,9 @@ added on M2 to M7.
      - 0.54 um
      - every row
 
-The sign-off's ir check found the following static drop (run 07). It fed each
+The sign-off's ir check found the following static drop (run 11). It fed each
 net over its M9 pin shapes (57 for VDD, 54 for VSS: each strap over its whole
-length and its two ends), held ideal, at the 38.7 mW of the sign-off's
+length and its two ends), held ideal, at the 39.4 mW of the sign-off's
 workload at TT, 0.7 V. That power includes 24.1 mW for the macros, which the
 check takes from their typical-only views and the specification's 3 mW for
 each ``fakeram7_128x64`` and ``fakeram_256x64`` and 2 mW for the
@@ -448,24 +517,188 @@ each ``fakeram7_128x64`` and ``fakeram_256x64`` and 2 mW for the
      - worst at
      - left for the chip's grid of 3% (21 mV)
    * - VDD
-     - 1.79% (12.50 mV)
-     - 0.51 mV
-     - ``clkbuf_3_5__f_u_ctrl.pipe_clk`` at (90.126, 80.730)
-     - 1.21% (8.5 mV)
+     - 1.44% (10.1 mV)
+     - 0.53 mV
+     - ``clkport_input5084`` at (5.562, 23.490)
+     - 1.56% (10.9 mV)
    * - VSS
-     - 1.18% (8.28 mV)
-     - 0.52 mV
-     - ``hold5845`` at (112.941, 100.980)
-     - 1.82% (12.7 mV)
+     - 2.50% (17.5 mV)
+     - 0.55 mV
+     - ``hold9584`` at (1.323, 23.220)
+     - 0.50% (3.5 mV)
 
-The specification allows 3% static drop per rail in all. Because the block's
-figure assumes an ideal voltage along every M9 strap, the chip's grid must
-hold each strap within the rest of the budget along its whole length, and the
-drop from the chip's supply to the straps counts against it.
+Both worst points lie at the west edge near y = 23 um, in the input port
+column. The specification allows 3% static drop per rail in all. Because the
+block's figure assumes an ideal voltage along every M9 strap, the chip's grid
+must hold each strap within the rest of the budget along its whole length,
+and the drop from the chip's supply to the straps counts against it. VSS is
+the tight rail, with 0.50% (3.5 mV) left for the chip's grid.
 
 Power
 =====
 
-The table of the block's power at TT, 0.7 V, 25 C on the routed netlist, with
-all three beams, idle and one beam, comes from ``make power`` and is added
-here with its run.
+``make power`` gives the block's power at TT, 0.7 V, 25 C on the final
+netlist with its SPEF (run 11). The SRAM macros have typical-only views, so
+every figure here is an estimate.
+
+Each workload is measured in a steady window and, where the run has one, in a
+merge window that holds the 354 cycles from the cycle that takes a marker to
+the load of the row-8 register after the swap. The merge window is weighted
+354 / 39,000 = 0.91% and the steady window the rest, as in a symbol of real
+length. The idle run has no samples, so it has no merge window.
+
+An unnamed cell belongs to a unit when every named cell (register, clock gate,
+macro) that its output reaches through unnamed logic belongs to that unit, and
+is shared otherwise. Registers outside the units, the request registers of the
+raw and coupling stores and cells that reach a port are shared. The clock tree
+is every buffer, inverter and clock gate driven from ``clk`` through the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW (share of total)
+     - full load
+     - idle
+     - one beam
+   * - total
+     - 30.569
+     - 2.547
+     - 15.008
+   * - internal
+     - 20.122 (65.8%)
+     - 0.994 (39.0%)
+     - 9.662 (64.4%)
+   * - switching
+     - 9.387 (30.7%)
+     - 0.443 (17.4%)
+     - 4.258 (28.4%)
+   * - leakage
+     - 1.060 (3.5%)
+     - 1.110 (43.6%)
+     - 1.088 (7.2%)
+   * - clock tree
+     - 5.007 (16.4%)
+     - 1.291 (50.7%)
+     - 2.828 (18.8%)
+   * - macros
+     - 6.338 (20.7%)
+     - 0.902 (35.4%)
+     - 3.764 (25.1%)
+   * - collector
+     - 1.247 (4.1%)
+     - 0.106 (4.1%)
+     - 1.250 (8.3%)
+   * - lanes
+     - 15.777 (51.6%)
+     - 0.096 (3.8%)
+     - 5.615 (37.4%)
+   * - merge engine
+     - 0.148 (0.5%)
+     - 0.069 (2.7%)
+     - 0.147 (1.0%)
+   * - weights
+     - 0.410 (1.3%)
+     - 0.011 (0.4%)
+     - 0.198 (1.3%)
+   * - configuration
+     - 0.085 (0.3%)
+     - 0.004 (0.2%)
+     - 0.086 (0.6%)
+   * - control
+     - 0.227 (0.7%)
+     - 0.028 (1.1%)
+     - 0.196 (1.3%)
+   * - output
+     - 0.740 (2.4%)
+     - 0.023 (0.9%)
+     - 0.351 (2.3%)
+   * - shared
+     - 0.590 (1.9%)
+     - 0.017 (0.7%)
+     - 0.574 (3.8%)
+
+The windows behind the totals are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW, by window
+     - full load, steady
+     - full load, merge
+     - idle, steady
+     - one beam, steady
+     - one beam, merge
+   * - cycles
+     - 3460 to 3640
+     - 3646 to 4000
+     - 3256 to 5470
+     - 3460 to 3640
+     - 3646 to 4000
+   * - weight
+     - 99.09%
+     - 0.91%
+     - 100.00%
+     - 99.09%
+     - 0.91%
+   * - total
+     - 30.449
+     - 43.625
+     - 2.547
+     - 14.895
+     - 27.363
+   * - clock tree
+     - 4.989
+     - 6.965
+     - 1.291
+     - 2.811
+     - 4.687
+   * - macros
+     - 6.317
+     - 8.680
+     - 0.902
+     - 3.743
+     - 6.029
+   * - merge engine
+     - 0.075
+     - 8.177
+     - 0.069
+     - 0.074
+     - 8.066
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 34 14
+
+   * - target
+     - limit
+     - measured
+     - result
+   * - idle / full load
+     - 15%
+     - 8.3% (2.547 of 30.569 mW)
+     - pass
+   * - one beam / full load
+     - 60%
+     - 49.1% (15.008 of 30.569 mW)
+     - pass
+   * - flops behind a clock gate
+     - 90%
+     - 98.7% (7,974 of 8,075)
+     - pass
+   * - macros behind a clock gate
+     - every macro
+     - 7 of 7
+     - pass
+
+The sign-off's power check gives 39.36 mW on the workload test (run 11). It
+adds 20.0 mW for the seven macros, from the specification's figures, to
+19.36 mW of Liberty power, and its activity covers the whole workload run from
+reset on. Of the 5,565 cycles of that run, 3,456 (62.1%) come before the first
+frame with beams on, while the configuration loads, and 1,416 of the other
+2,109 (67.1%) lie in 4 merge windows, against 0.91% of a real symbol.
+Weighting the windows above by these shares, with the idle window standing in
+for the configuration load, gives about 16.5 mW of Liberty power for that run.
+This is a rough check only, since the configuration load also runs the
+collector, the decoder and the first merge, and it falls 2.9 mW short of the
+sign-off's 19.36 mW. With the sign-off's macro allowance the full load above
+would be 50.569 mW.
