@@ -452,13 +452,36 @@ registers at the end of cycle x+1. The registers cleared are:
 * the SRAM request valid bits,
 * ``out_valid``, ``out_sym`` and ``out_err``.
 
-Data registers are not reset and keep their contents through a reset. These
-are the sample banks, the carry register of the configuration decoder, the raw
-weight register of the merge engine, the row-8 registers, operand, multiplier
-and accumulator registers, gains, SRAM contents and ``out_data``. A reset
-abandons a running merge without a swap and an open packet without an error,
-and the weights of that packet still held in the carry register are not
-written.
+Data registers are not reset. The carry register of the configuration
+decoder, the calibration gains, the row-8 registers and ``out_data`` keep their
+contents through a reset, since their gates take no reset term and the output
+register's gate is held shut while ``rst_q`` is high. The SRAM contents are
+kept too, because no request is valid in reset. A reset abandons a running
+merge without a swap and an open packet without an error, and the weights of
+that packet still held in the carry register are not written.
+
+Every other clock gate is forced open while ``rst_q`` is high, including the
+gates that cover data registers alone, so those registers load whatever their
+inputs carry in reset cycles. They are the collector's sample banks and
+antenna selects, the lanes' operand, multiplier and accumulator registers, the
+merge engine's raw weight, product, sum and gain-stage registers, the output
+stage's half-sums and rounded beams, and the SRAM request address and data
+registers. No output depends on what they load in reset, because each is
+loaded again before it is read:
+
+* a frame is computed only from eight beats taken after the first marker
+  that follows the reset, which fill its bank completely,
+* each lane loads its operands at every step of a frame, its multiplier
+  stages follow the step's valid bit, and its accumulator is cleared by the
+  frame's first term,
+* the merge engine's valid bits are reset, so its stages load in order from
+  the marker that starts the next merge,
+* the output stage loads its half-sums and beams with each frame's valid bit,
+  and ``out_valid`` is reset,
+* an SRAM request register is read only with its valid bit, which the reset
+  clears.
+
+The extra loads cost power only in reset cycles.
 
 A reset between a swap and the load of the row-8 register can leave that
 register stale. This is harmless, because every frame outputs zero after reset
