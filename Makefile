@@ -174,12 +174,16 @@ signoff: eco
 	exit $$status
 
 PICTURE_STAGE ?= 3_place
+PICTURE_ODB ?= $(RESULTS)/$(PICTURE_STAGE).odb
+PICTURE = build/picture/$(basename $(notdir $(PICTURE_ODB)))
 picture:
 	mkdir -p build/picture
-	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt \
-	  openroad -no_init -exit flow/picture.tcl > build/picture/$(PICTURE_STAGE).log 2>&1
-	PICTURE_BOXES=build/picture/$(PICTURE_STAGE).txt PICTURE_PNG=build/picture/$(PICTURE_STAGE).png \
-	  $(PYTHON_EXE) flow/picture.py
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(PICTURE).txt \
+	  openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl > $(PICTURE).log 2>&1 \
+	  || { grep -v '^\[WARNING' $(PICTURE).log | tail -5; exit 1; }
+	PICTURE_BOXES=$(PICTURE).txt PICTURE_PNG=$(PICTURE).png $(PYTHON_EXE) flow/picture.py
+	@grep '^picture:' $(PICTURE).log
+	@echo "picture: $(PICTURE).png, $$(stat -c %s $(PICTURE).png) bytes"
 
 # figures for the top level from the final database and the sign-off's report, one corner a session;
 # it reads the files as they lie, so no stage is rebuilt
