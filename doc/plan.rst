@@ -630,8 +630,7 @@ the east pins below the keep-out. The merge engine takes the band above it,
 below the stores and the bank columns that it reads and writes. At about
 3,100 um2 of cells it is 38% of the logic and several times the gap that the
 north band leaves between ``u_cinv`` and the western bank column, so the
-configuration and weight registers take that gap and the channels between
-the macros instead.
+weight path takes that gap and the channel between the bank columns instead.
 
 Global placement holds the merge engine and the collector in fences
 (``flow/regions.tcl``). A logic cell belongs to a unit when every register
@@ -673,9 +672,15 @@ A macro's M4 pins lie on its west side at R0 and on its east side at MY. Only
 R0 and MY are used, so the pins stay horizontal. Both bank columns have their
 pins on the west side, so the eastern column faces the channel between the
 columns and the western column faces the logic west of it, and no macro pin
-faces the keep-out or the die edge. Lanes 4 and 5 (beam 2) take bytes from both macros of a bank and
-16 bits from a row-8 register, so they are placed between the two bank
-columns, below the channel and between the beam 0 and beam 1 lanes.
+faces the keep-out or the die edge.
+
+Only the merge engine and the collector are fenced, and global placement
+puts the other units. In run 11 the configuration registers formed a row
+above the collector and lane 0, and lanes 4 and 5 (beam 2), which take bytes
+from both macros of a bank and 16 bits from a row-8 register, lay north of
+the beam 1 lanes: lane 4 east of the merge engine below the keep-out, and
+lane 5 spread over the band below the keep-out and the gap beside the
+western bank column.
 
 A hard placement blockage keeps the 4 um in front of each macro's pin edge
 free of cells (3 um beyond the 1 um row halo), so that the router can leave
