@@ -405,6 +405,15 @@ def one_beam():
     return sustained("one_beam", 12, 1, 3)
 
 
+# beam 1 alone reads only macro _b, and beam 2 alone reads both
+def one_beam1():
+    return sustained("one_beam1", 21, 2, 3)
+
+
+def one_beam2():
+    return sustained("one_beam2", 22, 4, 3)
+
+
 def idle():
     scenario = Scenario("idle", 13, noise=False)
     configure(scenario, ALL_BEAMS, {0: weight_set(scenario.rng)})
@@ -866,6 +875,8 @@ RUNS = {
     "errors": errors,
     "merge_update": merge_update,
     "mixed": mixed,
+    "one_beam1": one_beam1,
+    "one_beam2": one_beam2,
 }
 
 
