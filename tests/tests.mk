@@ -24,6 +24,9 @@ xcheck: build/xcheck/bfc_rtl.v
 # the sign-off bench's runs again, with the rules inside the block that its pins cannot show
 INTERNAL_BUILD := build/internal
 INTERNAL_RUNS := $(shell python3 -c "import json; print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+
+# one-beam runs of beams 1 and 2, which the sign-off bench does not list
+INTERNAL_RUNS += one_beam1 one_beam2
 INTERNAL_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 $(INTERNAL_BUILD)/obj/bfc_internal: tb/bfc_tb.sv tb/bfc_internal_tb.sv $(XCHECK_RTL) $(XCHECK_MACROS) $(XCHECK_CELLS)
