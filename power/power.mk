@@ -59,8 +59,10 @@ $(STAGE)/sim/Vpower_tb: $(STAGE)/bfc.v $(STAGE)/cells.v tb/cells/ICGx1_ASAP7_75t
 	  -Mdir $(STAGE)/sim $^ > $(STAGE)/verilator.log 2>&1
 
 # a steady window and a merge window of each run, as run.kind (idle has no merge)
-POWER_WINDOWS = workload.steady workload.merge idle.steady one_beam.steady one_beam.merge
-POWER_CASES = $(foreach run,workload idle one_beam,$(addprefix tests/cases/$(run),.stim .expect .meta))
+# one_beam, one_beam1 and one_beam2 enable beam 0, 1 and 2 alone
+POWER_ONE_BEAM = one_beam one_beam1 one_beam2
+POWER_WINDOWS = workload.steady workload.merge idle.steady $(foreach run,$(POWER_ONE_BEAM),$(run).steady $(run).merge)
+POWER_CASES = $(foreach run,workload idle $(POWER_ONE_BEAM),$(addprefix tests/cases/$(run),.stim .expect .meta))
 
 # verilator keeps dumping after the window, so the dump is cut at its end
 $(POWER_WINDOWS:%=$(STAGE)/%.vcd): $(STAGE)/%.vcd: $(STAGE)/sim/Vpower_tb power/window.py $(POWER_CASES)
@@ -79,7 +81,7 @@ $(POWER_WINDOWS:%=$(STAGE)/%.vcd): $(STAGE)/%.vcd: $(STAGE)/sim/Vpower_tb power/
 
 POWER_VCDS = full steady $(STAGE)/workload.steady.vcd full merge $(STAGE)/workload.merge.vcd \
 	idle steady $(STAGE)/idle.steady.vcd \
-	one_beam steady $(STAGE)/one_beam.steady.vcd one_beam merge $(STAGE)/one_beam.merge.vcd
+	$(foreach run,$(POWER_ONE_BEAM),$(run) steady $(STAGE)/$(run).steady.vcd $(run) merge $(STAGE)/$(run).merge.vcd)
 
 $(STAGE)/power.rpt: $(POWER_WINDOWS:%=$(STAGE)/%.vcd) power/measure.tcl power/gated_flops.tcl constraints/bfc_func.sdc
 	rm -rf $(STAGE)/instances

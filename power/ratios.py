@@ -9,10 +9,16 @@ import tomllib
 from window import MERGE_CYCLES, MERGE_FROM, MERGE_TO, SYMBOL_CYCLES, markers, read_meta, windows
 
 PERIOD_NS = 0.9042
-RUNS = {"full": "workload", "idle": "idle", "one_beam": "one_beam"}
-TITLES = {"full": "full load", "idle": "idle", "one_beam": "one beam"}
-WINDOWS = [("full", "steady"), ("full", "merge"), ("idle", "steady"), ("one_beam", "steady"), ("one_beam", "merge")]
-RATIO_LIMITS = {"idle": 15.0, "one_beam": 60.0}
+
+# one-beam runs with beam 0, 1 and 2 alone, the worst of which is held to the limit
+ONE_BEAM = ["one_beam", "one_beam1", "one_beam2"]
+RUNS = {"full": "workload", "idle": "idle", "one_beam": "one_beam", "one_beam1": "one_beam1", "one_beam2": "one_beam2"}
+TITLES = {"full": "full load", "idle": "idle", "one_beam": "beam 0 alone", "one_beam1": "beam 1 alone",
+          "one_beam2": "beam 2 alone"}
+WINDOWS = [("full", "steady"), ("full", "merge"), ("idle", "steady")]
+WINDOWS += [(workload, window) for workload in ONE_BEAM for window in ("steady", "merge")]
+IDLE_LIMIT = 15.0
+ONE_BEAM_LIMIT = 60.0
 GATED_LIMIT = 90.0
 ANNOTATED_LIMIT = 90.0
 
@@ -198,10 +204,12 @@ def categories(cells, loads, outputs, drivers):
     return result
 
 
+# each macro is also kept under its own name
 def read_instances(path, category):
     if not os.path.exists(path):
         raise Unreadable(f"no instance power file {path}")
     figures = {name: 0.0 for name in KINDS + ["total"] + CATEGORIES}
+    figures.update({name: 0.0 for name, unit in category.items() if unit == "macros"})
     seen = set()
     with open(path) as file:
         for line in file:
@@ -214,6 +222,8 @@ def read_instances(path, category):
             figures["leakage"] += leakage
             figures["total"] += total
             figures[category[fields[0]]] += total
+            if category[fields[0]] == "macros":
+                figures[fields[0]] += total
             seen.add(fields[0])
     if len(seen) != len(category):
         raise Unreadable(f"{path} gives {len(seen)} of {len(category)} instances")
@@ -269,6 +279,8 @@ def write_table(path, report, figures, columns, window_cycles, duty, results, si
               f"load of the row-8 register after the swap. The merge window is weighted "
               f"{MERGE_CYCLES} / {SYMBOL_CYCLES:,} = {100.0 * duty:.2f}% and the steady window the rest, "
               "as in a symbol of real length. The idle run has no samples and so no marker or merge.", ""]
+    lines += ["Beam 0 alone reads only macro ``_a`` of the active weight bank, beam 1 alone only macro ``_b`` and "
+              "beam 2 alone both, so the highest of the three one-beam figures is held to the limit.", ""]
     lines += ["An unnamed cell belongs to a unit when every named cell (register, clock gate, macro) that "
               "its output reaches through unnamed logic belongs to that unit, and is shared otherwise. "
               "Registers outside the units, the raw and coupling stores' request registers and cells "
@@ -283,6 +295,11 @@ def write_table(path, report, figures, columns, window_cycles, duty, results, si
     header = ["mW (share of total)"] + [TITLES[workload] for workload in RUNS]
     body = [[name] + [cell(figures[workload], name, figures[workload]["total"]) for workload in RUNS]
             for name in names]
+    lines += table(header, body)
+
+    header = ["mW, macro"] + [TITLES[workload] for workload in RUNS]
+    macros = sorted(name for name in figures["full"] if name not in names)
+    body = [[f"``{name}``"] + [f"{figures[workload][name]:.3f}" for workload in RUNS] for name in macros]
     lines += table(header, body)
 
     header = ["mW, by window"] + [f"{TITLES[workload]}, {window}" for workload, window in WINDOWS]
@@ -398,19 +415,29 @@ def main():
         measured = report["windows"][key]
         print(f"{key[0] + ', ' + key[1]:22} {first:>6}-{last:<6} {columns[key]['total']:8.3f} "
               f"{measured['pins']:6.1f}% {measured['flops']:6.1f}%")
+    ratios = {workload: 100.0 * figures[workload]["total"] / full for workload in RUNS}
     for workload in RUNS:
-        values = figures[workload]
-        text = f"{workload:10} {values['total']:8.3f} mW"
-        if workload in RATIO_LIMITS:
-            ratio = 100.0 * values["total"] / full
-            limit = RATIO_LIMITS[workload]
-            passed = ratio <= limit
-            text += f"  {ratio:.1f}% of full load, limit {limit:.0f}%"
-            results.append([f"{TITLES[workload]} / full load", f"{limit:.0f}%",
-                            f"{ratio:.1f}% ({values['total']:.3f} of {full:.3f} mW)", "pass" if passed else "FAIL"])
-            if not passed:
-                failures.append(f"{workload} power is {ratio:.1f}% of full load, above {limit:.0f}%")
+        text = f"{workload:10} {figures[workload]['total']:8.3f} mW"
+        if workload != "full":
+            limit = IDLE_LIMIT if workload == "idle" else ONE_BEAM_LIMIT
+            text += f"  {ratios[workload]:.1f}% of full load, limit {limit:.0f}%"
         print(text)
+
+    def ratio_row(label, workload, limit):
+        values = figures[workload]
+        passed = ratios[workload] <= limit
+        results.append([label, f"{limit:.0f}%", f"{ratios[workload]:.1f}% ({values['total']:.3f} of {full:.3f} mW)",
+                        "pass" if passed else "FAIL"])
+        return passed
+
+    if not ratio_row("idle / full load", "idle", IDLE_LIMIT):
+        failures.append(f"idle power is {ratios['idle']:.1f}% of full load, above {IDLE_LIMIT:.0f}%")
+    for workload in ONE_BEAM:
+        ratio_row(f"{TITLES[workload]} / full load", workload, ONE_BEAM_LIMIT)
+    worst = max(ONE_BEAM, key=lambda workload: ratios[workload])
+    print(f"worst one beam: {TITLES[worst]}, {ratios[worst]:.1f}% of full load, limit {ONE_BEAM_LIMIT:.0f}%")
+    if not ratio_row(f"worst one beam ({TITLES[worst]}) / full load", worst, ONE_BEAM_LIMIT):
+        failures.append(f"{TITLES[worst]} draws {ratios[worst]:.1f}% of full load, above {ONE_BEAM_LIMIT:.0f}%")
     passed = report["gated"] >= GATED_LIMIT
     results.append(["flops behind a clock gate", f"{GATED_LIMIT:.0f}%",
                     f"{report['gated']:.1f}% ({report['gated_line']})", "pass" if passed else "FAIL"])
