@@ -182,9 +182,10 @@ with the reference model.
        the whole weight-macro power. With L = 12 mW, W = 5.3 mW and S = 3 mW
        as an example, it draws 60.6% of full load.
      - medium
-     - The one-beam run enables beam 0 alone. The bound is restated for that
-       case, and the ratio for beam 2 alone is given for information.
-     - one-beam run of the power script
+     - Each beam is measured alone, and the highest ratio is held to 60%.
+       The bound for beam 2 alone is stated beside that for beam 0 or 1.
+     - the one-beam runs of the power script (``test=one_beam``,
+       ``test=one_beam1``, ``test=one_beam2``)
    * - B6
      - A reset can split the two beats of a frame. With ``rst_n`` low in
        c0+24 the first beat (c0+25) is given and the second (c0+26) is lost.

@@ -568,12 +568,14 @@ shared power together with the row-8 read after each swap.
 
 Let L be the power of the six lanes, W the weight-macro power and S the shared
 power (input register, collector, clock trunk, control, merge engine, output
-stage and leakage). The one-beam load of the requirements is taken as beam 0
-alone, which clocks two of the six lanes and macro ``_a`` only. It draws
+stage and leakage). The one-beam load of the requirements is measured with
+each beam enabled alone, and the highest of the three must stay at or below
+60% of full load. Beam 0 alone clocks two of the six lanes and macro ``_a``
+only, and beam 1 alone macro ``_b`` only. Each draws
 (L/3 + W/2 + S) / (L + W + S) of full load, which stays at or below 60% when
-S is at most 2L/3 + W/4. For information, beam 2 alone clocks both macros and
-draws (L/3 + W + S) / (L + W + S), which stays at or below 60% only when S is
-at most 2L/3 - W.
+S is at most 2L/3 + W/4. Beam 2 alone clocks both macros and draws
+(L/3 + W + S) / (L + W + S), which stays at or below 60% only when S is at
+most 2L/3 - W, so beam 2 alone sets the figure.
 
 In the idle run (no valid samples) every lane, bank macro, collector bank and
 stage gate stays closed, and only the clock trunk, control, the input register
@@ -585,7 +587,8 @@ The two ratios and the gated-flop share are estimated on the first placed
 netlist with activity from the RTL runs, so the gating plan is proved before
 routing. They are measured on the routed netlist with extracted parasitics at
 TT, 0.7 V, 25 C, with activity from the runs ``test=workload`` (all three beams
-enabled), ``test=idle`` and ``test=one_beam`` (beam 0 alone). Figures that
+enabled), ``test=idle`` and ``test=one_beam``, ``test=one_beam1`` and
+``test=one_beam2`` (beam 0, 1 and 2 alone). Figures that
 rest on the macros' abstract, typical-only view are estimates.
 
 Floorplan
@@ -885,7 +888,7 @@ Known risks
    * - 30-cycle latency
      - 25 cycles used to the first beat, 5 in reserve
    * - SRAM clock power and the one-beam ratio
-     - a gate for each macro, beam 0 alone clocks only macro ``_a``, ratios
-       estimated at placement
+     - a gate for each macro, banks split by beam, each beam alone measured
+       and beam 2 alone (both macros) held to 60%
    * - SRAM hold of 50 ps at every corner
      - room for up to five hold buffers at each macro input
