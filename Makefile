@@ -97,6 +97,7 @@ views:
 	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
 	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
 	done
+	$(VIEW_RUN) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	for corner in slow fast; do \
 	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
 	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
