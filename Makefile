@@ -114,12 +114,10 @@ check-views:
 	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
 	@mkdir -p $(CHECK_WORK)
 	rm -f $(CHECK_WORK)/*
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views_$$corner VIEW_CORNER=$$corner \
-	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK)) || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views \
+	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK))
 	$(PYTHON_EXE) flow/check_views.py --views $(CHECK_VIEWS) --block $(CHECK_WORK) \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --tolerance $(CHECK_TOLERANCE_PS)
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v

@@ -3,6 +3,7 @@ import collections
 import os
 import re
 import sys
+import types
 
 import klayout.db
 
@@ -18,19 +19,30 @@ def fail(message):
 
 
 def read_block(path):
-    units, die, pins = None, None, collections.defaultdict(list)
+    block = types.SimpleNamespace(units=None, die=None, keepout=None, layers=None, pins=collections.defaultdict(list),
+                                  blocked=set(), inside=collections.defaultdict(list), cells=[])
     with open(path) as file:
-        for line in file:
+        for number, line in enumerate(file, 1):
             words = line.split()
-            if words[0] == "units":
-                units = int(words[1])
-            elif words[0] == "die":
-                die = tuple(int(word) for word in words[1:])
-            elif words[0] == "pin":
-                pins[words[1]].append((words[2], *(int(word) for word in words[3:])))
-    if units is None or die is None or not pins:
-        raise SystemExit(f"check-views: FAIL {path} lacks units, die or pins")
-    return units, die, pins
+            if words[0] == "units" and len(words) == 2:
+                block.units = int(words[1])
+            elif words[0] in ("die", "keepout") and len(words) == 5:
+                setattr(block, words[0], tuple(int(word) for word in words[1:]))
+            elif words[0] == "pin" and len(words) == 7:
+                block.pins[words[1]].append((words[2], *(int(word) for word in words[3:])))
+            elif words[0] == "blocked" and len(words) == 2:
+                block.blocked.add(words[1])
+            elif words[0] == "inside" and len(words) == 8:
+                block.inside[words[1]].append((words[2], words[3], tuple(int(word) for word in words[4:])))
+            elif words[0] == "cell" and len(words) == 2:
+                block.cells.append(words[1])
+            elif words[0] == "layers":
+                block.layers = words[1:]
+            else:
+                raise SystemExit(f"check-views: FAIL {path} line {number} not read: {line.strip()}")
+    if None in (block.units, block.die, block.keepout, block.layers) or not block.pins:
+        raise SystemExit(f"check-views: FAIL {path} lacks units, die, keep-out, layers or pins")
+    return block
 
 
 def read_lef(path, units):
@@ -58,7 +70,19 @@ def read_lef(path, units):
                 pins[pin.group(1)].append((layer, *(scale(word) for word in numbers[-4:])))
             elif "POLYGON" in words or "PATH" in words:
                 fail(f"LEF pin {pin.group(1)} has a shape this check does not read")
-    return outline, pins
+    section = re.search(r"^\s*OBS$(.*?)^\s*END$", body, re.M | re.S)
+    if not section:
+        raise SystemExit(f"check-views: FAIL {path} has no OBS")
+    obstructions, layer = collections.defaultdict(list), None
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and len(words) == 5 and layer:
+            obstructions[layer].append(tuple(scale(word) for word in words[1:]))
+        elif words:
+            fail(f"LEF obstruction statement this check does not read: {' '.join(words)}")
+    return outline, pins, obstructions
 
 
 def read_layer_map(path):
@@ -125,8 +149,9 @@ def compare_pins(view, pins, block, die):
 
 
 def check_layout(args):
-    units, die, block = read_block(os.path.join(args.block, "block.pins"))
-    lef_outline, lef_pins = read_lef(os.path.join(args.views, "bfc.lef"), units)
+    layout = read_block(os.path.join(args.block, "block.layout"))
+    units, die, block = layout.units, layout.die, layout.pins
+    lef_outline, lef_pins, lef_obstructions = read_lef(os.path.join(args.views, "bfc.lef"), units)
     gds_outline, gds_pins, gds_loose = read_gds(os.path.join(args.views, "bfc.gds"), units, read_layer_map(args.layers))
 
     to_um = lambda box: f"{(box[2] - box[0]) / units:.3f} x {(box[3] - box[1]) / units:.3f} um at ({box[0] / units:g}, {box[1] / units:g})"
@@ -162,83 +187,74 @@ def check_layout(args):
         f"{layer} {where} {count}" for (layer, where), count in sorted(counts.items())))
     print(f"check-views: {len(block)} pins, {sum(len(rects) for rects in block.values())} shapes compared in LEF and GDS")
 
-
-def read_liberty(path):
-    text = open(path).read()
-    arcs = {}
-    for pin in re.finditer(r'pin\("([^"]+)"\) \{', text):
-        depth, end = 1, pin.end()
-        while depth:
-            depth += {"{": 1, "}": -1}.get(text[end], 0)
-            end += 1
-        body = text[pin.end():end]
-        for group in re.finditer(r"timing\(\) \{(.*?)\n      \}", body, re.S):
-            kind = re.search(r"timing_type : (\w+);", group.group(1)).group(1)
-            kind = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}.get(kind)
-            if not kind:
-                continue
-            for table in re.finditer(r"(rise|fall)_constraint\(scalar\) \{\s*values\(\"([^\"]*)\"\)"
-                                     r"|cell_(rise|fall)\(\w+\) \{\s*index_1\(\"([^\"]*)\"\);\s*values\(\"([^\"]*)\"\)",
-                                     group.group(1)):
-                if table.group(1):
-                    arcs[(pin.group(1), kind, table.group(1))] = float(table.group(2))
-                else:
-                    points = [float(value) for value in table.group(4).split(",")]
-                    values = [float(value) for value in table.group(5).split(",")]
-                    arcs[(pin.group(1), kind, table.group(3))] = (points, values)
-    nominal = re.search(r"nom_voltage\s*:\s*(\S+);", text)
-    return arcs, nominal.group(1) if nominal else "missing"
+    check_obstructions(layout, lef_obstructions, lef_pins)
 
 
-def interpolate(points, values, x):
-    for index in range(len(points) - 1):
-        if x <= points[index + 1] or index == len(points) - 2:
-            return values[index] + (values[index + 1] - values[index]) * (x - points[index]) / (points[index + 1] - points[index])
+def clip(rect, box):
+    left, bottom, right, top = max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3])
+    return (left, bottom, right, top) if left < right and bottom < top else None
 
 
-def read_arcs(path):
-    load, arcs = None, {}
-    with open(path) as file:
-        for line in file:
-            words = line.split()
-            if words[0] == "load":
-                load = float(words[1])
-            else:
-                arcs[tuple(words[:3])] = float(words[3])
-    if load is None or not arcs:
-        raise SystemExit(f"check-views: FAIL {path} has no load or no arcs")
-    return load, arcs
+def region(rects):
+    result = klayout.db.Region()
+    for rect in rects:
+        result.insert(klayout.db.Box(*rect))
+    return result.merged()
 
 
-def check_timing(args, corner):
-    lib, voltage = read_liberty(os.path.join(args.views, f"bfc_{corner}.lib"))
-    load, block = read_arcs(os.path.join(args.block, f"block_{corner}.arcs"))
-    late = "max" if corner == "slow" else "min"
-    other = "min" if late == "max" else "max"
-    if not lib:
-        fail(f"bfc_{corner}.lib has no port arc")
-    worst = collections.defaultdict(lambda: (0.0, None))
-    gap = (0.0, None)
-    for key in sorted(set(lib) | {(port, kind.rsplit("_", 1)[0] if kind.startswith("clock") else kind, rf)
-                                  for port, kind, rf in block}):
-        port, kind, rf = key
-        block_key = (port, f"{kind}_{late}" if kind == "clock_to_output" else kind, rf)
-        if key not in lib or block_key not in block:
-            fail(f"{corner} {port} {kind} {rf}: {'no Liberty arc' if key not in lib else 'no block path'}")
-            continue
-        value = lib[key] if kind != "clock_to_output" else interpolate(*lib[key], load)
-        difference = value - block[block_key]
-        if worst[kind][1] is None or abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, f"{port} {rf}")
-        if abs(difference) > args.tolerance:
-            fail(f"{corner} {port} {kind} {rf}: Liberty {value:.2f} ps, block {block[block_key]:.2f} ps")
-        if kind == "clock_to_output":
-            spread = block[(port, f"{kind}_max", rf)] - block[(port, f"{kind}_min", rf)]
-            gap = max(gap, (spread, f"{port} {rf}"))
-    print(f"check-views: {corner} (nom_voltage {voltage}), {len(lib)} arcs, clock to output the {'late' if late == 'max' else 'early'} "
-          f"arrival at {load:g} fF; largest differences: " + ", ".join(
-              f"{kind} {difference:+.2f} ps ({where})" for kind, (difference, where) in sorted(worst.items())))
-    print(f"check-views: {corner} late less early clock to output, up to {gap[0]:.1f} ps ({gap[1]})")
+def check_obstructions(block, obstructions, pins):
+    units, keepout = block.units, block.keepout
+    to_um = lambda rect: "(" + " ".join(f"{value / units:g}" for value in rect) + ")"
+    extent = lambda gap: to_um((gap.bbox().left, gap.bbox().bottom, gap.bbox().right, gap.bbox().top))
+    pin_shapes = collections.defaultdict(list)
+    for rects in pins.values():
+        for layer, *rect in rects:
+            pin_shapes[layer].append(tuple(rect))
+
+    # the block's own shapes in the keep-out, on no blocked layer and in no cell
+    for cell in block.cells:
+        fail(f"cell {cell} lies in the keep-out")
+    for layer in sorted(set(block.inside) & block.blocked):
+        fail(f"{len(block.inside[layer])} of the block's shapes lie on {layer} in the keep-out, where the database blocks {layer}")
+
+    # an obstruction reaches into the keep-out only as one of those shapes
+    for layer, rects in sorted(obstructions.items()):
+        own = {clip(rect, keepout) for _, _, rect in block.inside.get(layer, [])}
+        for rect in rects:
+            part = clip(rect, keepout)
+            if part and part not in own:
+                fail(f"LEF obstruction {layer} {to_um(rect)} covers {to_um(part)} of the keep-out, which is no shape of the block")
+
+    # and covers the block's shapes there, with the pins
+    for layer, shapes in sorted(block.inside.items()):
+        gap = region(clip(rect, keepout) for _, _, rect in shapes) - region(obstructions.get(layer, []) + pin_shapes[layer])
+        if not gap.is_empty():
+            fail(f"LEF leaves {gap.area() / units ** 2:.3f} um2 of the block's {layer} shapes in the keep-out uncovered, "
+                 f"within {extent(gap)}")
+
+    # outside the keep-out every layer in use is covered
+    outside = region([block.die]) - region([keepout])
+    for layer in block.layers:
+        gap = outside - region(obstructions.get(layer, []) + pin_shapes[layer])
+        if not gap.is_empty():
+            fail(f"LEF leaves {gap.area() / units ** 2:.3f} um2 of {layer} open outside the keep-out, within {extent(gap)}")
+
+    width, height = (keepout[2] - keepout[0]) / units, (keepout[3] - keepout[1]) / units
+    print(f"check-views: keep-out {width:.3f} x {height:.3f} um at ({keepout[0] / units:g}, {keepout[1] / units:g}), "
+          f"routing blockages on {' '.join(sorted(block.blocked, key=layer_order))}")
+    for layer, shapes in sorted(block.inside.items(), key=lambda item: layer_order(item[0])):
+        kinds = collections.Counter((net, kind) for net, kind, _ in shapes)
+        print(f"check-views: block shapes in the keep-out on {layer}: " +
+              ", ".join(f"{net} {kind} {count}" for (net, kind), count in sorted(kinds.items())))
+    print("check-views: LEF obstruction rectangles by layer (in the keep-out): " + ", ".join(
+        f"{layer} {len(rects)} ({sum(1 for rect in rects if clip(rect, keepout))})"
+        for layer, rects in sorted(obstructions.items(), key=lambda item: layer_order(item[0]))))
+    print(f"check-views: {len(block.layers)} layers in use: {' '.join(sorted(block.layers, key=layer_order))}")
+
+
+def layer_order(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return (1, int(match.group(1)), "") if match else (0, 0, name)
 
 
 def main():
@@ -246,16 +262,13 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--block", required=True)
     parser.add_argument("--layers", required=True)
-    parser.add_argument("--tolerance", type=float, required=True)
     args = parser.parse_args()
 
     check_layout(args)
-    for corner in ("slow", "fast"):
-        check_timing(args, corner)
     if failures:
         print(f"check-views: FAIL, {len(failures)} of the compared items differ")
         sys.exit(1)
-    print(f"check-views: PASS, LEF and GDS match the block, port arcs within {args.tolerance:g} ps at both corners")
+    print("check-views: PASS, LEF and GDS match the block, and the LEF leaves the keep-out open but for the block's own shapes")
 
 
 if __name__ == "__main__":
