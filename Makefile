@@ -97,6 +97,7 @@ views:
 	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
 	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
 	done
+	$(VIEW_RUN) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	for corner in slow fast; do \
 	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
 	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
@@ -113,12 +114,10 @@ check-views:
 	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
 	@mkdir -p $(CHECK_WORK)
 	rm -f $(CHECK_WORK)/*
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views_$$corner VIEW_CORNER=$$corner \
-	    ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK)) || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views \
+	  ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) CHECK_DIR=$(abspath $(CHECK_WORK))
 	$(PYTHON_EXE) flow/check_views.py --views $(CHECK_VIEWS) --block $(CHECK_WORK) \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --tolerance $(CHECK_TOLERANCE_PS)
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
