@@ -198,3 +198,27 @@ integration:
 	    || { grep -v '^\[WARNING' $(INTEGRATION)/$$part.log | tail -5; exit 1; }; \
 	done
 	python3 flow/integration_tables.py --figures $(INTEGRATION) --signoff $(INTEGRATION_SIGNOFF) --out $(INTEGRATION)
+
+# clock arrival by unit and clock gate, and the hold buffers by class with their share of make power's
+# full load, from the final database, one corner a session; it reads the files as they lie, so no
+# stage is rebuilt
+CLOCK_REPORT = build/clock_report
+CLOCK_REPORT_RESULTS ?= $(ECO_RESULTS)
+CLOCK_REPORT_POWER ?= build/power/routed/instances
+
+.PHONY: clock-report
+clock-report:
+	@for file in $(CLOCK_REPORT_RESULTS)/6_final.odb $(CLOCK_REPORT_RESULTS)/6_final.spef \
+	  $(CLOCK_REPORT_POWER)/full.steady.tsv $(CLOCK_REPORT_POWER)/full.merge.tsv; do \
+	  test -s $$file || { echo "clock-report: FAIL, no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CLOCK_REPORT)
+	rm -f $(CLOCK_REPORT)/*.tsv $(CLOCK_REPORT)/*.txt $(CLOCK_REPORT)/*.log
+	for corner in slow typical fast; do \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_ODB=$(CLOCK_REPORT_RESULTS)/6_final.odb \
+	  CLOCK_REPORT_SPEF=$(CLOCK_REPORT_RESULTS)/6_final.spef CLOCK_REPORT_OUT=$(CLOCK_REPORT) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1 \
+	    || { grep -v '^\[WARNING' $(CLOCK_REPORT)/$$corner.log | tail -5; echo "clock-report: FAIL at the $$corner corner"; exit 1; }; \
+	done
+	python3 flow/clock_report.py --figures $(CLOCK_REPORT) --power $(CLOCK_REPORT_POWER) \
+	  --database $(CLOCK_REPORT_RESULTS)/6_final.odb --out $(CLOCK_REPORT)
