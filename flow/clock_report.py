@@ -8,7 +8,7 @@ from window import MERGE_CYCLES, SYMBOL_CYCLES  # noqa: E402
 
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 UNITS = ["u_ctrl", "u_collector", "u_cfg", "u_merge", "u_weights"] + [f"g_lane[{k}].u_lane" for k in range(6)] + \
-    ["u_output", "top"]
+    ["u_output", "u_raw0", "u_raw1", "u_cinv", "top"]
 CLASSES = [("scan", "scan link (ends at SI)"), ("merge_weights", "merge to weights write"),
            ("sram", "SRAM input (ends at a macro pin)"), ("other", "other functional")]
 TREE_KINDS = [("buffer", "tree buffers and inverters"), ("load", "dummy loads"), ("gate", "clock gates (ICGx1)")]
@@ -179,7 +179,8 @@ def main():
 
     # units and macros
     lines = ["Mean clock arrival and spread of each unit's registers and of each macro, ps (insertion past the "
-             "root buffer's input in parentheses).", ""]
+             "root buffer's input in parentheses). u_raw0, u_raw1 and u_cinv hold the request registers of the raw "
+             "and coupling stores, and top the registers outside every unit.", ""]
     header = ["unit", "registers"] + [f"{tag} {name}" for _, tag in CORNERS for name in ("mean", "spread")]
     rows = []
     for unit in UNITS:
@@ -322,7 +323,8 @@ def main():
     for row in holds:
         if row["class"] == "scan":
             continue
-        launch = unit_of(row["launch"].rsplit("/", 1)[0]) if row["launch"] != "-" else "-"
+        launch = row["launch"]
+        launch = "-" if launch == "-" else "port" if "/" not in launch else unit_of(launch.rsplit("/", 1)[0])
         key = (row["class"], launch)
         launches[key] = launches.get(key, 0) + 1
     lines += text_table(["class", "launch", "buffers"],
@@ -352,8 +354,6 @@ def main():
         pair["late"].append(fast[end_pin]["arrival"] - fast[row["launch_clock"]]["arrival"])
         pair["skew"].append(number(fast[end_pin], "late_ps", "clock pins") -
                             number(fast[row["launch_clock"]], "early_ps", "clock pins"))
-    if not pairs:
-        raise Unreadable("no hold buffer on a write from u_merge into u_weights")
     tree = trees["fast"]
     lines = ["Hold buffers on the merge engine's writes into u_weights at FF, by the clock gate of the launching "
              "u_merge registers and of the capturing u_weights registers. Arrivals are means over the registers "
@@ -372,9 +372,14 @@ def main():
                      ps(max(pair["late"])), ps(sum(pair["skew"]) / len(pair["skew"]))])
     lines += text_table(header, rows)
     buffers = sum(pair["buffers"] for pair in pairs.values())
-    mean_late = sum(sum(pair["late"]) for pair in pairs.values()) / buffers
-    mean_skew = sum(sum(pair["skew"]) for pair in pairs.values()) / buffers
-    largest_late = max(max(pair["late"]) for pair in pairs.values())
+    merge_line = "merge to weights at FF: no hold buffer"
+    if buffers:
+        mean_late = sum(sum(pair["late"]) for pair in pairs.values()) / buffers
+        mean_skew = sum(sum(pair["skew"]) for pair in pairs.values()) / buffers
+        largest_late = max(max(pair["late"]) for pair in pairs.values())
+        merge_line = (f"merge to weights at FF: {buffers} buffers, capture clocked {ps(mean_late)} ps after launch "
+                      f"on average (largest {ps(largest_late)} ps), hold skew with the derates {ps(mean_skew)} ps "
+                      "on average")
 
     # where each pair's clock paths part, taken at the registers nearest each side's mean
     lines += ["", "Where the clock paths part: the last cell the launch and capture paths share, its output "
@@ -442,9 +447,7 @@ def main():
         count, area, watts = class_figures[name]
         rows.append([title, count, f"{area:.2f}", f"{1e3 * watts:.1f}", f"{100.0 * watts / full_load:.2f}%"])
     lines += text_table(["cells", "count", "area um2", "power uW", "share of full load"], rows)
-    lines += ["", f"full load (make power, TT, estimate) {full_load:.3f} mW",
-              f"merge to weights at FF: {buffers} buffers, capture clocked {ps(mean_late)} ps after launch on average "
-              f"(largest {ps(largest_late)} ps), hold skew with the derates {ps(mean_skew)} ps on average"]
+    lines += ["", f"full load (make power, TT, estimate) {full_load:.3f} mW", merge_line]
     lines_out["summary.txt"] = lines
 
     os.makedirs(options.out, exist_ok=True)

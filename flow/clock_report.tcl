@@ -68,19 +68,10 @@ proc unit_of {name} {
   if {[string match g_lane* [lindex $parts 0]]} {
     return [join [lrange $parts 0 1] .]
   }
-  if {[lindex $parts 0] in {u_ctrl u_collector u_cfg u_merge u_weights u_output}} {
+  if {[lindex $parts 0] in {u_ctrl u_collector u_cfg u_merge u_weights u_output u_raw0 u_raw1 u_cinv}} {
     return [lindex $parts 0]
   }
   return top
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # clock network from the port through buffers, inverters and gates
