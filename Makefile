@@ -225,3 +225,22 @@ clock-report:
 	done
 	python3 flow/clock_report.py --figures $(CLOCK_REPORT) --power $(CLOCK_REPORT_POWER) \
 	  --database $(CLOCK_REPORT_RESULTS)/6_final.odb --out $(CLOCK_REPORT)
+
+# hold slack at every register and macro input of two databases at one corner, and how far it moved
+# between them; the first is read with placement parasitics, the second with its SPEF
+HOLD_EARLY ?= $(RESULTS)/4_cts.odb
+HOLD_LATE ?= $(ECO_RESULTS)/6_final
+HOLD_WORK = build/hold_movement
+HOLD_CORNER ?= fast
+
+.PHONY: hold-movement
+hold-movement:
+	@test -s $(HOLD_EARLY) && test -s $(HOLD_LATE).odb && test -s $(HOLD_LATE).spef \
+	  || { echo "hold movement: FAIL, no $(HOLD_EARLY) or $(HOLD_LATE).odb and .spef"; exit 1; }
+	@mkdir -p $(HOLD_WORK)
+	$(ORFS) run RUN_SCRIPT=flow/hold_slack.tcl RUN_LOG_NAME_STEM=hold_early HOLD_CORNER=$(HOLD_CORNER) \
+	  HOLD_ODB=$(abspath $(HOLD_EARLY)) HOLD_SPEF= HOLD_OUT=$(abspath $(HOLD_WORK))/early_$(HOLD_CORNER).txt
+	$(ORFS) run RUN_SCRIPT=flow/hold_slack.tcl RUN_LOG_NAME_STEM=hold_late HOLD_CORNER=$(HOLD_CORNER) \
+	  HOLD_ODB=$(abspath $(HOLD_LATE)).odb HOLD_SPEF=$(abspath $(HOLD_LATE)).spef \
+	  HOLD_OUT=$(abspath $(HOLD_WORK))/late_$(HOLD_CORNER).txt
+	python3 flow/hold_movement.py $(HOLD_WORK)/early_$(HOLD_CORNER).txt $(HOLD_WORK)/late_$(HOLD_CORNER).txt
