@@ -1,7 +1,9 @@
 # the mode's constraints as the timing views are written and checked from: no driving cell on
-# clk, since write_timing_model counts it into every arc and the parent drives clk from its own
-# tree; no port load, since the model's pin capacitance and output tables already take the load
-# the parent connects; port delays of zero at the clock port, as the model measures them
+# any port, since write_timing_model counts it into every arc and the parent times its own
+# drivers and clock tree; no port load, since the model's pin capacitance and output tables
+# already take the load the parent connects; port delays of zero at the clock port, as the
+# model measures them. The shift views leave scan_en free, because a pin held by case analysis
+# gets no arc
 proc view_constraints {mode} {
   set file [open constraints/bfc_$mode.sdc]
   set text [read $file]
@@ -11,10 +13,13 @@ proc view_constraints {mode} {
   }
 
   set edits [list \
-    clock_driver {^set_driving_cell .*\[get_ports clk\]$} 1 \
+    driver {^set_driving_cell .*$} 2 \
     load {^set_load .*$} 1 \
     port_delay {^set_(input|output)_delay .*$} 8 \
     mean_arrival {^set outside .*$} 1]
+  if {$mode eq "shift"} {
+    lappend edits scan_enable {^set_case_analysis 1 \[get_ports scan_en\]$} 1
+  }
   foreach {name pattern count} $edits {
     set found [regsub -all -line $pattern $text {} text]
     if {$found != $count} {
