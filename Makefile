@@ -95,7 +95,7 @@ views:
 	cp $(FINAL).spef $(VIEWS)/bfc.spef
 	for mode in func shift; do \
 	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
-	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
+	  grep -q '^create_clock' $(VIEWS)/bfc_$${mode}_block.sdc || exit 1; \
 	done
 	for corner in slow fast; do \
 	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
