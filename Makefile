@@ -97,9 +97,11 @@ views:
 	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
 	  grep -q '^create_clock' $(VIEWS)/bfc_$${mode}_block.sdc || exit 1; \
 	done
-	for corner in slow fast; do \
-	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
-	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
+	for view in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${view%_*}; corner=$${view#*_}; name=bfc_$$corner; \
+	  if [ $$mode != func ]; then name=bfc_$$view; fi; \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$view VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
+	  python3 flow/liberty_arcs.py $(VIEWS)/$$name.model.lib $(VIEWS)/$$name.arcs $(VIEWS)/$$name.lib || exit 1; \
 	done
 	ls -l $(VIEWS)
 
