@@ -103,6 +103,9 @@ views:
 	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$view VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
 	  python3 flow/liberty_arcs.py $(VIEWS)/$$name.model.lib $(VIEWS)/$$name.arcs $(VIEWS)/$$name.lib || exit 1; \
 	done
+	for corner in slow typical fast; do \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/parent_budgets.tcl RUN_LOG_NAME_STEM=parent_budgets_$$corner VIEW_CORNER=$$corner || exit 1; \
+	done
 	ls -l $(VIEWS)
 
 # the views against the final database: outline and pins of LEF and GDS, and each Liberty's port

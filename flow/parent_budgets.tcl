@@ -1,0 +1,58 @@
+set corner $::env(VIEW_CORNER)
+set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
+  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(ECO_RESULTS_DIR)/6_final.odb
+source flow/view_constraints.tcl
+view_constraints func
+read_spef $::env(ECO_RESULTS_DIR)/6_final.spef
+
+# the clock tree is the same in both modes, so one insertion serves both files
+lassign [::clock_arrival::measure clk] clock registers means
+if {[dict size $means] != 1} {
+  error "parent budgets: clk reaches no register, or more than one corner is loaded"
+}
+set insertion [mean_clock_arrival clk]
+set count [dict size $registers]
+puts "parent budgets: insertion [format %.1f $insertion] ps at $corner, mean of $count registers"
+
+foreach mode {func shift} {
+  set file [open constraints/bfc_$mode.sdc]
+  set text [read $file]
+  close $file
+
+  set groups {}
+  foreach {line group ports} [regexp -all -inline -line {^set (\w+) \[get_ports (\{[^\}]*\})\]$} $text] {
+    dict set groups $group $ports
+  }
+  set delays [regexp -all -inline -line {^set_(input|output)_delay \{\*\}\$outside -(max|min) (\S+) \$(\w+)$} $text]
+  if {[llength $delays] != 40} {
+    error "parent budgets: [expr {[llength $delays] / 5}] port delays in constraints/bfc_$mode.sdc, expected 8"
+  }
+  set clock_lines [regexp -all -inline -line {^(?:create_clock|set_clock_uncertainty|set_case_analysis) .*$} $text]
+  if {[llength $clock_lines] != 4} {
+    error "parent budgets: [llength $clock_lines] clock and case lines in constraints/bfc_$mode.sdc, expected 4"
+  }
+
+  set out [open $::env(VIEWS_DIR)/bfc_${mode}_parent_$corner.sdc w]
+  puts $out "# bfc $mode constraints for the parent level at the $corner corner, written by flow/parent_budgets.tcl"
+  puts $out "# from constraints/bfc_$mode.sdc, whose port delays count from the block's mean clock arrival."
+  puts $out "# Here they count from the edge at the clk pin, so they hold the block's insertion delay of"
+  puts $out [format "# %.1f ps (mean arrival of %d registers, routed parasitics, no driving cell on clk)." $insertion $count]
+  puts $out ""
+  foreach line $clock_lines {
+    puts $out $line
+  }
+  puts $out {set_propagated_clock [get_clocks clk]}
+  puts $out ""
+  foreach {line direction side delay group} $delays {
+    if {![dict exists $groups $group]} {
+      error "parent budgets: no port group $group in constraints/bfc_$mode.sdc"
+    }
+    set value [expr {$direction eq "input" ? $delay + $insertion : $delay - $insertion}]
+    puts $out [format "set_%s_delay -clock clk -%s %.1f \[get_ports %s\]" $direction $side $value [dict get $groups $group]]
+  }
+  close $out
+}
