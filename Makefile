@@ -114,8 +114,28 @@ CHECK_VIEWS ?= $(VIEWS)
 CHECK_WORK = $(WORK)/check_views
 CHECK_TOLERANCE_PS ?= 5
 
+# each timing model in a small parent, one register of the kit on the far side of every port, and
+# the same parent timed flat with the block's netlist and SPEF; every port path's setup and hold
+# slack must agree within CHECK_TOLERANCE_PS
+PARENT_WORK = $(WORK)/check_parent
+
 check-views:
 	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
+	@mkdir -p $(PARENT_WORK)
+	rm -f $(PARENT_WORK)/*
+	python3 flow/parent_netlist.py $(FINAL).v --verilog $(PARENT_WORK)/parent.v --ports $(PARENT_WORK)/ports.txt
+	python3 flow/parent_spef.py $(FINAL).spef --ports $(PARENT_WORK)/ports.txt --out $(PARENT_WORK)/parent.spef
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${run%_*}; corner=$${run#*_}; name=bfc_$$corner; \
+	  if [ $$mode != func ]; then name=bfc_$$run; fi; \
+	  for timing in model flat; do \
+	    PARENT_MODE=$$mode PARENT_CORNER=$$corner PARENT_TIMING=$$timing PARENT_MODEL=$(CHECK_VIEWS)/$$name.lib \
+	    PARENT_DIR=$(abspath $(PARENT_WORK)) BLOCK_NETLIST=$(FINAL).v BLOCK_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_parent.tcl > $(PARENT_WORK)/$${run}_$$timing.log 2>&1 \
+	      || { grep -v '^Warning' $(PARENT_WORK)/$${run}_$$timing.log | tail -5; exit 1; }; \
+	  done; \
+	done
+	python3 flow/check_parent.py --work $(PARENT_WORK) --tolerance $(CHECK_TOLERANCE_PS)
 	@mkdir -p $(CHECK_WORK)
 	rm -f $(CHECK_WORK)/*
 	for corner in slow fast; do \
