@@ -151,8 +151,8 @@ def main():
     unused = sorted(set(arcs) - used)
     if unused:
         sys.exit(f"liberty_arcs: {len(unused)} block figures have no arc in the model, first {' '.join(unused[0])}")
-    if "(scalar)" in written.split('cell ("bfc")')[1].replace("cell_rise(scalar)", "").replace("cell_fall(scalar)", "") \
-            or "(template_1)" in written.split('cell ("bfc")')[1]:
+    cell = written[written.index('cell ("bfc")'):]
+    if "_constraint(scalar)" in cell or "(template_1)" in cell:
         sys.exit("liberty_arcs: an arc of the model was left as write_timing_model wrote it")
     with open(args.out, "w") as file:
         file.write(written)

@@ -1,11 +1,6 @@
 import argparse
 import sys
 
-# The block's SPEF, read with -path u_bfc, leaves the parent's driver or load off every port
-# net, so the flat timing would see neither the port wire's capacitance nor its resistance.
-# Each port net is therefore written again at the parent level, with the parent's register pin
-# at the port node and the coupling capacitance grounded, as read_spef does by default.
-
 
 def read_ports(path):
     ports = {}
@@ -40,6 +35,10 @@ def sections(path):
     return header, names, nets
 
 
+# The block's SPEF, read with -path u_bfc, leaves the parent's driver or load off every port
+# net, so the flat timing would see neither the port wire's capacitance nor its resistance.
+# Each port net is therefore written again at the parent level, with the parent's register pin
+# at the port node and the coupling capacitance grounded, as read_spef does by default.
 def rewrite(net, names, ports, clock, registers):
     body = {"*CONN": [], "*CAP": [], "*RES": []}
     part = None
