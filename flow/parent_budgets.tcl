@@ -55,4 +55,7 @@ foreach mode {func shift} {
     puts $out [format "set_%s_delay -clock clk -%s %.1f \[get_ports %s\]" $direction $side $value [dict get $groups $group]]
   }
   close $out
+
+  # read back on the block, so that a file the parent cannot read fails here
+  read_sdc $::env(VIEWS_DIR)/bfc_${mode}_parent_$corner.sdc
 }
