@@ -95,23 +95,48 @@ views:
 	cp $(FINAL).spef $(VIEWS)/bfc.spef
 	for mode in func shift; do \
 	  $(VIEW_RUN) RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$mode VIEW_MODE=$$mode || exit 1; \
-	  grep -q '^create_clock' $(VIEWS)/bfc_$$mode.sdc || exit 1; \
+	  grep -q '^create_clock' $(VIEWS)/bfc_$${mode}_block.sdc || exit 1; \
 	done
 	$(VIEW_RUN) RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
-	for corner in slow fast; do \
-	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$corner VIEW_CORNER=$$corner || exit 1; \
-	  python3 flow/liberty_arcs.py $(VIEWS)/bfc_$$corner.model.lib $(VIEWS)/bfc_$$corner.arcs $(VIEWS)/bfc_$$corner.lib || exit 1; \
+	for view in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${view%_*}; corner=$${view#*_}; name=bfc_$$corner; \
+	  if [ $$mode != func ]; then name=bfc_$$view; fi; \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/timing_model.tcl RUN_LOG_NAME_STEM=timing_model_$$view VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
+	  python3 flow/liberty_arcs.py $(VIEWS)/$$name.model.lib $(VIEWS)/$$name.arcs $(VIEWS)/$$name.lib || exit 1; \
+	done
+	for corner in slow typical fast; do \
+	  $(VIEW_RUN) RUN_SCRIPT=flow/parent_budgets.tcl RUN_LOG_NAME_STEM=parent_budgets_$$corner VIEW_CORNER=$$corner || exit 1; \
 	done
 	ls -l $(VIEWS)
 
-# the views against the final database: outline and pins of LEF and GDS, and each Liberty's port
-# arcs against the block timed at that corner alone; CHECK_VIEWS names another set of views
+# the views against the final database: each timing model against flat timing in a parent, and the
+# outline, pins and obstructions of LEF and GDS; CHECK_VIEWS names another set of views
 CHECK_VIEWS ?= $(VIEWS)
 CHECK_WORK = $(WORK)/check_views
 CHECK_TOLERANCE_PS ?= 5
 
+# each timing model in a small parent, one register of the kit on the far side of every port, and
+# the same parent timed flat with the block's netlist and SPEF; every port path's setup and hold
+# slack must agree within CHECK_TOLERANCE_PS
+PARENT_WORK = $(WORK)/check_parent
+
 check-views:
-	@for suffix in odb spef; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
+	@for suffix in odb spef v; do test -s $(FINAL).$$suffix || { echo "check-views: FAIL, no $(FINAL).$$suffix"; exit 1; }; done
+	@mkdir -p $(PARENT_WORK)
+	rm -f $(PARENT_WORK)/*
+	python3 flow/parent_netlist.py $(FINAL).v --verilog $(PARENT_WORK)/parent.v --ports $(PARENT_WORK)/ports.txt
+	python3 flow/parent_spef.py $(FINAL).spef --ports $(PARENT_WORK)/ports.txt --out $(PARENT_WORK)/parent.spef
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  mode=$${run%_*}; corner=$${run#*_}; name=bfc_$$corner; \
+	  if [ $$mode != func ]; then name=bfc_$$run; fi; \
+	  for timing in model flat; do \
+	    PARENT_MODE=$$mode PARENT_CORNER=$$corner PARENT_TIMING=$$timing PARENT_MODEL=$(CHECK_VIEWS)/$$name.lib \
+	    PARENT_DIR=$(abspath $(PARENT_WORK)) BLOCK_NETLIST=$(FINAL).v BLOCK_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_parent.tcl > $(PARENT_WORK)/$${run}_$$timing.log 2>&1 \
+	      || { grep -v '^Warning' $(PARENT_WORK)/$${run}_$$timing.log | tail -5; exit 1; }; \
+	  done; \
+	done
+	python3 flow/check_parent.py --work $(PARENT_WORK) --tolerance $(CHECK_TOLERANCE_PS)
 	@mkdir -p $(CHECK_WORK)
 	rm -f $(CHECK_WORK)/*
 	$(ORFS) run RUN_SCRIPT=flow/check_views.tcl RUN_LOG_NAME_STEM=check_views \
