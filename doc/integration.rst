@@ -33,162 +33,171 @@ stage. ``make check-views`` compares the views with the database.
    * - abstract
      - ``bfc.lef``
      - signal pins on M4 and M5 at the die edges, supply pins on M9
-   * - timing
+   * - timing, func
      - ``bfc_slow.lib``, ``bfc_fast.lib``
-     - func mode, one corner loaded in each writing session
+     - func mode at 904.2 ps, one corner loaded in each writing session
+   * - timing, shift
+     - ``bfc_shift_slow.lib``, ``bfc_shift_fast.lib``
+     - shift and capture at the 10 ns test clock, ``scan_en`` free
    * - netlist
      - ``bfc.v``
      - flat, with scan flops and clock gates
    * - parasitics
      - ``bfc.spef``
      - ASAP7 has one extraction rule set, so one file serves both corners
-   * - constraints
-     - ``bfc_func.sdc``, ``bfc_shift.sdc``
-     - each mode's constraints as read on the routed block at SS
+   * - constraints, parent level
+     - ``bfc_func_parent_slow.sdc``, ``_typical``, ``_fast`` and the same for
+       ``bfc_shift_parent``
+     - port budgets counted from the edge at the ``clk`` pin, one file per
+       mode and corner
+   * - constraints, block level
+     - ``bfc_func_block.sdc``, ``bfc_shift_block.sdc``
+     - each mode's constraints as signed off, read on the routed block at SS
 
-The written constraints give the port delays against the clock pin of the
-register nearest the block's mean clock arrival (``-reference_pin``), so they
-time the block on its own and cannot be applied at the top level as they
-stand. The source constraints are constraints/bfc_func.sdc (904.2 ps) and
-constraints/bfc_shift.sdc (10 ns). Both are written in ps and fF, as the ASAP7
-Liberty files are.
+The LEF's obstructions cover the die less the keep-out on every layer the
+block occupies (LVTN, LVTP, SLVTN, SLVTP and M1 to M9), as two rectangles a
+layer. Inside the keep-out the LEF holds only the block's own M8 and M9
+shapes, taken from the final database and cut at the keep-out's edge: the M8
+straps (two VDD, one VSS) and the M9 straps (five VDD, four VSS). The via pads
+between them lie within the straps and are left out. The top level can
+therefore place the PLL in the keep-out and cross it on M8 and M9 between the
+straps. Release 1.0's LEF had one obstruction over the whole die on every
+layer, keep-out included.
+
+The parent times its paths into and out of the block with the Liberty files
+and budgets them with the parent-level constraints. The block-level files give
+the port delays against the clock pin of the register nearest the block's mean
+clock arrival (``-reference_pin``). They reproduce the block's own sign-off
+and cannot be applied at the top level. The source constraints are
+constraints/bfc_func.sdc (904.2 ps) and constraints/bfc_shift.sdc (10 ns).
+All files are in ps and fF, as the ASAP7 Liberty files are.
 
 Timing models
 -------------
 
-The Liberty files are written by ``write_timing_model`` from the func
-constraints with these changes, which the parent needs:
+The Liberty files are written by ``write_timing_model`` from each mode's
+constraints, with these changes:
 
-* ``clk`` has no driving cell. The parent drives the pin from its own tree,
-  and a driving cell would add its delay to every arc (18.0 ps at SS with the
-  pin's wire, run 11).
+* No port has a driving cell. The parent times its own driver into each data
+  pin and its own tree into ``clk``. Release 1.0 kept a BUFx4_ASAP7_75t_L on
+  the data inputs, which added 7.7 ps to the setup arc of ``in_data[0]`` at
+  SS and made a parent that times its own driver optimistic for hold.
 * No port has a load. The pin capacitance and the output tables already hold
-  what the parent connects, and a load in the constraints would be counted
-  twice (5 fF on every pin).
-* The clock uncertainty is left out, since the parent applies its own to
-  ``clk``.
-
-Each data input keeps its BUFx4_ASAP7_75t_L driving cell, so the setup and
-hold arcs include its delay into the pin. A parent that times its own driver
-into the pin counts that delay twice, which is pessimistic for setup and
-optimistic for hold by the same amount.
+  what the parent connects.
+* The clock uncertainty is left out, since the parent applies its own.
+* In the shift views ``scan_en`` is not held, so it has setup and hold arcs
+  (to the scan flops and the clock gates). In the func views it is held at 0
+  and has no arc. ``scan_in`` and ``scan_out`` have arcs in both.
 
 ``write_timing_model`` leaves out the timing derates (5% on cells and nets,
-10% on the SRAM macros). The setup and hold arcs are therefore set again from
-the block's own derated slacks at each input, and the clock-to-output tables
-are scaled so that they give the block's derated arrival at 5 fF.
-``bfc_slow.lib`` carries the late arrival at the outputs, for setup at the
-parent. ``bfc_fast.lib`` carries the early arrival, for hold. The clock tree
-insertion delays on ``clk`` and the output transitions are as the model wrote
-them, without derates. ``scan_en`` has no arc, since the func mode holds it
-at 0.
+10% on the SRAM macros) and times every check at an ideal input slew. The
+arcs are therefore measured again from the block's own derated slacks and
+written as tables.
 
-``make check-views`` times the routed block again at each corner alone, on the
-final database with its SPEF and from the same constraints, reads the slack
-at each port, and requires every arc of each Liberty file to
-lie within 5 ps of it. Setup and hold arcs are single values, and
-the clock-to-output table is read at the constraints' 5 fF, so an honest view
-differs only by rounding. A view written with the clock driver is off by that
-driver's delay, and one from the other corner by more. The check also requires
-the LEF and the GDS to give the database's outline and the same pin shapes on
-the same layers, and with them the same sides.
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - first index
+     - second index
+   * - setup and hold
+     - slew at ``clk``: 0, 20, 40, 80, 160 ps
+     - slew at the data pin: 0, 10, 20, 40, 80 ps
+   * - clock to output
+     - slew at ``clk``: 0, 20, 40, 80, 160 ps
+     - load: 1.44 to 92.16 fF
+
+Each slew is measured with the other one ideal, and a table entry adds both
+changes, since the data and the clock reach the capturing register through
+different cells. The clock-to-output tables are those of
+``write_timing_model``, scaled to the block's derated arrival at 5 fF. The
+output transitions are as ``write_timing_model`` wrote them and do not depend
+on the clock slew. On run 11 at SS, each ps of slew at a data pin moves setup
+and hold by about 0.3 ps, and 40 ps of slew at ``clk`` moves every arc by about
+5 ps, so single values at an ideal slew are not enough.
+
+``bfc_slow.lib`` and ``bfc_shift_slow.lib`` carry the late arrival at the
+outputs, for setup at the parent. ``bfc_fast.lib`` and ``bfc_shift_fast.lib``
+carry the early arrival, for hold. Output hold at SS and output setup at FF
+are therefore not modelled, and neither is TT. The clock tree arcs on ``clk``
+(``min_clock_tree_path``, ``max_clock_tree_path``) are as
+``write_timing_model`` wrote them, at an ideal slew and without derates. Slews
+beyond the table are extrapolated.
+
+``make check-views`` builds a parent netlist from the block's port list into
+build/flow/check_parent. It holds the block as ``u_bfc`` and one
+DFFHQNx1_ASAP7_75t_L on the far side of every port bit, launching into each
+input and capturing each output. Every register and the block take ``clk``
+from one parent port, which is driven by a BUFx12_ASAP7_75t_L so that ``clk``
+reaches the block with a real slew (89 ps at SS). The parent is timed at SS
+and at FF, each corner in a session of its own, once with the Liberty file
+and once flat with the block's netlist and SPEF (read with ``-path u_bfc``).
+The SPEF leaves the parent's register pin off every port net, so each port net
+is written again at the parent level with that pin at the port node. The
+block's derates apply to the parent's registers in both timings and to the
+block's cells and nets in the flat one. The model instance is exempt, because
+its arcs already hold them. Setup and hold slack of every port path, rising
+and falling, must agree within 5 ps, and a path timed in one timing only, a missing file or a session
+that fails makes the check fail. The LEF and the GDS must give the database's
+outline and the same pin shapes on the same layers, and with them the same
+sides. No obstruction of the LEF may reach into the keep-out except as one of
+the block's own shapes there, the LEF must cover each of those shapes with an
+obstruction or a pin, and every layer in use must be covered outside the
+keep-out.
 
 On run 11 the check passed. The LEF and the GDS give the outline of
 187.164 um by 124.740 um and the database's 154 pins in 263 shapes (66 on M4
-west, 67 on M4 east, 19 on M5 south and 111 supply shapes on M9).
+west, 67 on M4 east, 19 on M5 south and 111 supply shapes on M9). In the
+keep-out the block has 17 shapes on M8 (3 straps and 14 via pads) and 41 on
+M9 (9 straps, 14 via pads and 18 pin shapes of the straps). The LEF has 2
+obstruction rectangles on each of the VT layers and M1 to M7, 5 on M8 (3 of
+them in the keep-out) and 11 on M9 (9 in the keep-out). Release 1.0's LEF
+fails the check on all 13 layers. The
+differences are the model less the flat timing. In the check's parent the
+registers take ``clk`` at the pin, about one insertion delay ahead of the
+block's registers, so the hold slack of the input paths is negative there.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - arcs
+     - corner
+     - port paths
      - largest difference
-     - clock to output, late less early
+     - worst setup, flat / model
+     - worst hold, flat / model
    * - ``bfc_slow.lib``
+     - SS
      - 450
-     - 0.00 ps
-     - up to 73.3 ps (``out_err`` fall)
+     - +3.68 ps (``in_valid`` hold)
+     - +258.7 / +259.9 ps
+     - -288.9 / -285.4 ps
    * - ``bfc_fast.lib``
+     - FF
      - 450
-     - 0.00 ps
-     - up to 41.3 ps (``out_err`` fall)
+     - +2.92 ps (``in_valid`` hold)
+     - +990.4 / +988.8 ps
+     - -196.4 / -193.5 ps
+   * - ``bfc_shift_slow.lib``
+     - SS
+     - 454
+     - +3.68 ps (``in_valid`` hold)
+     - +9354.5 / +9355.7 ps
+     - -288.9 / -285.4 ps
+   * - ``bfc_shift_fast.lib``
+     - FF
+     - 454
+     - +2.92 ps (``in_valid`` hold)
+     - +9717.4 / +9715.9 ps
+     - -196.4 / -193.5 ps
 
-Pins
-====
-
-Every signal pin is a 24 nm by 84 nm shape at the die edge, on M4 on the west
-and east edges and on M5 on the south edge. The north edge has no pin.
-Positions are pin centres in um, from the south on the west and east edges and
-from the west on the south edge. The table gives run 11's pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 7 27 6 17 17 18
-
-   * - edge
-     - layer
-     - ports
-     - pins
-     - first
-     - last
-     - pitch
-   * - west
-     - M4
-     - ``in_valid``, ``in_sym``, ``in_data``
-     - 66
-     - ``in_data[11]`` at 11.436
-     - ``in_data[9]`` at 30.636
-     - 0.096 um in 44 of 65 gaps, 0.192 um in 7
-   * - south
-     - M5
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 19
-     - ``scan_in[0]`` at 0.780
-     - ``scan_out[3]`` at 185.580
-     - 0.096 um in 11 of 18 gaps
-   * - east
-     - M4
-     - ``out_valid``, ``out_sym``, ``out_data``, ``out_err``
-     - 67
-     - ``out_data[56]`` at 20.940
-     - ``out_data[11]`` at 31.500
-     - 0.096 um in 49 of 66 gaps, 0.192 um in 8
-
-The pin placer orders the pins of a bus by the places of the registers behind
-them, not by bit, so the order on each edge must be taken from the pin list,
-which ``make integration`` writes to build/integration/pins.csv with each pin's
-edge, layer, position and box. The single-bit ports lie as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - edge
-     - position
-   * - ``clk``
-     - south
-     - 2.028
-   * - ``rst_n``
-     - south
-     - 3.276
-   * - ``scan_en``
-     - south
-     - 1.836
-   * - ``in_valid``, ``in_sym``
-     - west
-     - 29.388, 29.196
-   * - ``out_valid``, ``out_sym``, ``out_err``
-     - east
-     - 26.604, 28.908, 27.564
-
-On the south edge the order from the west is ``scan_in[0]`` to ``scan_in[7]``
-(0.780 to 1.452), ``scan_en``, ``clk`` and ``rst_n``. The scan outputs lie
-together at the east end of that edge, from 184.620 to 185.580, in the order
-``scan_out[0]``, ``scan_out[5]``, ``scan_out[6]``, ``scan_out[4]``,
-``scan_out[2]``, ``scan_out[1]``, ``scan_out[7]`` and ``scan_out[3]``. The
-data pins of the west and east edges lie in a band between 11.4 um and
-31.5 um from the south edge, and the topmost east pin, ``out_data[11]``, lies
-55.710 um below the keep-out.
+The differences that remain come from the pin capacitance, which the model
+lumps. At SS the parent's register reaches ``in_valid`` 1.6 ps later with the
+model (1.34 fF against an effective 1.20 fF on the wire), and the ``clk``
+wire behind the parent's buffer adds a little more than behind the ideal
+driver the model was measured with. The Liberty files of release 1.0 fail the
+check with 568 differences above 5 ps: input hold up to 10.8 ps optimistic and
+output setup 11.1 ps optimistic at SS, and input hold 5.5 ps optimistic at FF.
 
 Port budgets
 ============
@@ -213,8 +222,69 @@ Port budgets
      - 362 ps in, 407 ps out
      - chip control
 
-Each input is driven by a BUFx4_ASAP7_75t_L and each output drives 5 fF. In
-``shift`` every port has 4 ns on each side.
+The budgets count from the block's mean clock arrival, with 0 ps on the hold
+side. In the block-level files each input is driven by a BUFx4_ASAP7_75t_L and
+each output drives 5 fF. In ``shift`` every port has 4 ns on each side.
+
+The parent-level files give the same budgets from the edge at the ``clk`` pin,
+with no driving cell on ``clk``, so they hold the block's clock insertion. The
+block-level files count each port delay from the register nearest the mean
+(``-reference_pin``), at that register's late arrival for the max delays and
+its early arrival for the min delays. The parent-level files take the same
+two arrivals of the register nearest the mean in the writing session, which
+has the routed parasitics and one corner loaded. The arrival is added to the
+input delays and taken from the output delays. The clock tree is the same in
+both modes, so one register serves both files of a corner. Each file names
+its register and arrivals in its first lines, and ``make views`` reads every
+file back on the block. All values are in ps (run 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean of 8,075 registers
+     - reference, late / early
+     - func input, max / min
+     - func output, max / min
+     - shift input, max / min
+     - shift output, max / min
+   * - SS
+     - 401.6
+     - 428.8 / 374.8
+     - 790.8 / 374.8
+     - -21.8 / -374.8
+     - 4428.8 / 374.8
+     - 3571.2 / -374.8
+   * - TT
+     - 302.8
+     - 324.4 / 281.3
+     - 686.4 / 281.3
+     - 82.6 / -281.3
+     - 4324.4 / 281.3
+     - 3675.6 / -281.3
+   * - FF
+     - 246.6
+     - 263.6 / 229.7
+     - 625.6 / 229.7
+     - 143.4 / -229.7
+     - 4263.6 / 229.7
+     - 3736.4 / -229.7
+
+The reference registers are ``u_collector.beat_valid`` at SS,
+``g_lane[5].u_lane.u_cmul.im_carry_q[7]`` at TT and
+``g_lane[5].u_lane.u_cmul.im_sum_q[20]`` at FF. The mean differs from the
+tree figures of the Clock section (399.3, 298.2 and 241.0 ps past the root
+buffer) because those were taken behind the block-level files' BUFx4 on
+``clk`` and its slew.
+
+Applied to the block at SS with the block's derates, the parent-level func
+file gives the worst port setup slack of the block-level file within 0.5 ps
+(inputs +259.2 against +258.7 ps, outputs +252.5 against +253.0 ps). Hold
+differs by 7.5 ps, better at the inputs (+47.3 against +39.8 ps) and worse at
+the outputs (+86.2 against +93.7 ps), because the block-level file was read
+with the BUFx4 on ``clk`` and took another reference register
+(``u_merge.g_beam[1].u_cmul.im_carry_q[19]``, early at 367.3 ps with the
+driver's delay). TT and FF were not compared this way.
 
 Clock
 =====
@@ -547,6 +617,15 @@ the load of the row-8 register after the swap. The merge window is weighted
 354 / 39,000 = 0.91% and the steady window the rest, as in a symbol of real
 length. The idle run has no samples, so it has no merge window.
 
+The one-beam load is measured with each beam enabled alone
+(``test=one_beam``, ``test=one_beam1`` and ``test=one_beam2``). Beam 0 alone
+reads only macro ``_a`` of the active weight bank and beam 1 alone only macro
+``_b``. Beam 2 alone reads both, because its weights fill the spare bytes of
+both macros, so it draws the most, and the highest of the three is held to
+the specification's 60%. Beam 2 alone meets it with 1.5 points to spare, and
+2.574 mW of the 2.873 mW that it adds over beam 0 alone is the second weight
+macro, whose figure rests on the typical-only view.
+
 An unnamed cell belongs to a unit when every named cell (register, clock gate,
 macro) that its output reaches through unnamed logic belongs to that unit, and
 is shared otherwise. Registers outside the units, the request registers of the
@@ -559,111 +638,145 @@ is every buffer, inverter and clock gate driven from ``clk`` through the same.
    * - mW (share of total)
      - full load
      - idle
-     - one beam
+     - beam 0 alone
+     - beam 1 alone
+     - beam 2 alone
    * - total
      - 30.569
      - 2.547
      - 15.008
+     - 14.980
+     - 17.881
    * - internal
      - 20.122 (65.8%)
      - 0.994 (39.0%)
      - 9.662 (64.4%)
+     - 9.651 (64.4%)
+     - 12.338 (69.0%)
    * - switching
      - 9.387 (30.7%)
      - 0.443 (17.4%)
      - 4.258 (28.4%)
+     - 4.241 (28.3%)
+     - 4.454 (24.9%)
    * - leakage
      - 1.060 (3.5%)
      - 1.110 (43.6%)
      - 1.088 (7.2%)
+     - 1.088 (7.3%)
+     - 1.089 (6.1%)
    * - clock tree
      - 5.007 (16.4%)
      - 1.291 (50.7%)
      - 2.828 (18.8%)
+     - 2.815 (18.8%)
+     - 2.977 (16.7%)
    * - macros
      - 6.338 (20.7%)
      - 0.902 (35.4%)
      - 3.764 (25.1%)
+     - 3.764 (25.1%)
+     - 6.338 (35.4%)
    * - collector
      - 1.247 (4.1%)
      - 0.106 (4.1%)
      - 1.250 (8.3%)
+     - 1.250 (8.3%)
+     - 1.251 (7.0%)
    * - lanes
      - 15.777 (51.6%)
      - 0.096 (3.8%)
      - 5.615 (37.4%)
+     - 5.711 (38.1%)
+     - 5.796 (32.4%)
    * - merge engine
      - 0.148 (0.5%)
      - 0.069 (2.7%)
      - 0.147 (1.0%)
+     - 0.148 (1.0%)
+     - 0.147 (0.8%)
    * - weights
      - 0.410 (1.3%)
      - 0.011 (0.4%)
      - 0.198 (1.3%)
+     - 0.186 (1.2%)
+     - 0.226 (1.3%)
    * - configuration
      - 0.085 (0.3%)
      - 0.004 (0.2%)
      - 0.086 (0.6%)
+     - 0.086 (0.6%)
+     - 0.086 (0.5%)
    * - control
      - 0.227 (0.7%)
      - 0.028 (1.1%)
      - 0.196 (1.3%)
+     - 0.197 (1.3%)
+     - 0.200 (1.1%)
    * - output
      - 0.740 (2.4%)
      - 0.023 (0.9%)
      - 0.351 (2.3%)
+     - 0.260 (1.7%)
+     - 0.298 (1.7%)
    * - shared
      - 0.590 (1.9%)
      - 0.017 (0.7%)
      - 0.574 (3.8%)
-
-The windows behind the totals are as follows.
+     - 0.564 (3.8%)
+     - 0.561 (3.1%)
 
 .. list-table::
    :header-rows: 1
 
-   * - mW, by window
-     - full load, steady
-     - full load, merge
-     - idle, steady
-     - one beam, steady
-     - one beam, merge
-   * - cycles
-     - 3460 to 3640
-     - 3646 to 4000
-     - 3256 to 5470
-     - 3460 to 3640
-     - 3646 to 4000
-   * - weight
-     - 99.09%
-     - 0.91%
-     - 100.00%
-     - 99.09%
-     - 0.91%
-   * - total
-     - 30.449
-     - 43.625
-     - 2.547
-     - 14.895
-     - 27.363
-   * - clock tree
-     - 4.989
-     - 6.965
-     - 1.291
-     - 2.811
-     - 4.687
-   * - macros
-     - 6.317
-     - 8.680
-     - 0.902
-     - 3.743
-     - 6.029
-   * - merge engine
-     - 0.075
-     - 8.177
-     - 0.069
-     - 0.074
-     - 8.066
+   * - mW, macro
+     - full load
+     - idle
+     - beam 0 alone
+     - beam 1 alone
+     - beam 2 alone
+   * - ``u_cinv.u_macro``
+     - 0.413
+     - 0.129
+     - 0.413
+     - 0.413
+     - 0.413
+   * - ``u_raw0.u_macro``
+     - 0.129
+     - 0.129
+     - 0.129
+     - 0.129
+     - 0.129
+   * - ``u_raw1.u_macro``
+     - 0.130
+     - 0.129
+     - 0.130
+     - 0.130
+     - 0.130
+   * - ``u_weights.u_weff0_a.u_macro``
+     - 2.703
+     - 0.129
+     - 2.703
+     - 0.129
+     - 2.703
+   * - ``u_weights.u_weff0_b.u_macro``
+     - 2.703
+     - 0.129
+     - 0.129
+     - 2.703
+     - 2.703
+   * - ``u_weights.u_weff1_a.u_macro``
+     - 0.130
+     - 0.129
+     - 0.130
+     - 0.130
+     - 0.130
+   * - ``u_weights.u_weff1_b.u_macro``
+     - 0.130
+     - 0.129
+     - 0.130
+     - 0.130
+     - 0.130
 
 .. list-table::
    :header-rows: 1
@@ -677,18 +790,33 @@ The windows behind the totals are as follows.
      - 15%
      - 8.3% (2.547 of 30.569 mW)
      - pass
-   * - one beam / full load
+   * - beam 0 alone / full load
      - 60%
      - 49.1% (15.008 of 30.569 mW)
      - pass
+   * - beam 1 alone / full load
+     - 60%
+     - 49.0% (14.980 of 30.569 mW)
+     - pass
+   * - beam 2 alone / full load
+     - 60%
+     - 58.5% (17.881 of 30.569 mW)
+     - pass
+   * - worst one beam (beam 2 alone) / full load
+     - 60%
+     - 58.5% (17.881 of 30.569 mW)
+     - pass
    * - flops behind a clock gate
      - 90%
-     - 98.7% (7,974 of 8,075)
+     - 98.7% (7974 of 8075)
      - pass
    * - macros behind a clock gate
      - every macro
      - 7 of 7
      - pass
+
+``make power`` writes the figures of each window beside these in
+build/power/routed/power.rst.
 
 The sign-off's power check gives 39.36 mW on the workload test (run 11). It
 adds 20.0 mW for the seven macros, from the specification's figures, to
@@ -696,7 +824,7 @@ adds 20.0 mW for the seven macros, from the specification's figures, to
 reset on. Of the 5,565 cycles of that run, 3,456 (62.1%) come before the first
 frame with beams on, while the configuration loads, and 1,416 of the other
 2,109 (67.1%) lie in 4 merge windows, against 0.91% of a real symbol.
-Weighting the windows above by these shares, with the idle window standing in
+Weighting the windows by these shares, with the idle window standing in
 for the configuration load, gives about 16.5 mW of Liberty power for that run.
 This is a rough check only, since the configuration load also runs the
 collector, the decoder and the first merge, and it falls 2.9 mW short of the
