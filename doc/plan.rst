@@ -536,8 +536,13 @@ flops share one clock edge, so no lockup latch is needed. In functional mode
 (``func``) ``scan_en`` is held at 0.
 
 The tree builder's tree is then adjusted by the flow's clock-tree script: each
-SRAM's gate moves up the free-running trunk to the buffer that puts its macro's
-clock at the registers' mean arrival. The ungated port registers of each side
+SRAM's gate moves up the free-running trunk to the buffer that clocks its
+macro 100 ps ahead of the registers' mean arrival at SS (about 60 ps at FF).
+The macros need 50 ps of hold at every corner, and with their clock at the
+mean that hold fell wholly on the request paths into them, which took 2,219
+hold buffers in run 11. Those paths have setup to spare (at least 402.7 ps at
+SS in run 11), so the lead costs them nothing that matters, and the read
+paths out of the macros gain it (at least 443.3 ps of setup before). The ungated port registers of each side
 stand in their column at the pins and get one leaf buffer of their own
 (``clkport_input``, ``clkport_output``) beside them. Its input is tried on the
 twelve trunk taps within 120 um whose arrival lies nearest the one that puts

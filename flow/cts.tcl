@@ -234,11 +234,14 @@ set ::port_means $means
 set mean_ui [sta::time_sta_ui $mean]
 
 # an sram gate and its macro pin add about 150 ps at the slow corner, so each gate moves up the
-# register tree to the buffer output that puts its macro's clock at the registers' mean arrival
+# register tree to the buffer output that clocks its macro 100 ps ahead of the registers' mean
+# arrival at the slow corner; the macros' 50 ps hold then needs no buffers at their inputs, and
+# the request paths into them keep about 300 ps of setup slack (run 11: 402.7 ps at least)
+set sram_lead [sta::time_sta_ui 100e-12]
 foreach {inst_name net_name} $::sram_clock_pins {
   set gate [driver_of [$block findNet $net_name]]
   set gate_name [$gate getName]
-  set target [expr {[late_arrival $gate_name/CLK] - ([late_arrival $inst_name/clk] - $mean_ui)}]
+  set target [expr {[late_arrival $gate_name/CLK] - ([late_arrival $inst_name/clk] - $mean_ui) - $sram_lead}]
   set moved [hang [$gate findITerm CLK] $target $taps 0]
   set above [gate_above [$gate findITerm CLK]]
   puts "clock tree: $gate_name [expr {$moved ne "" ? "on $moved" : $above ne "" ? "stays behind the clock gate $above" : "stays, no tap ahead of its target"}]"
