@@ -8,9 +8,11 @@ sends them east as partial sums, which are added outside the block. The block
 is flat, on one clock ``clk`` at 1105.92 MHz (904.2 ps), with a die of
 187.164 um by 124.740 um.
 
-The figures below come from run 11, the closing run. They are taken from its
+The figures below come from run 12, which built release 1.0.1 and repeated
+run 11, the closing run of release 1.0, exactly. They are taken from its
 final database (the ECO stage's result, with its SPEF) and from its sign-off
-report, which gave SIGNOFF PASS with 29 checks passed. ``make integration``
+report, which gave SIGNOFF PASS with 29 checks passed. Where the text names
+run 11, run 12 gave the same figure. ``make integration``
 writes them into build/integration, ``make power`` writes the power table and
 ``make check-views`` the views figures.
 

@@ -150,6 +150,16 @@ without taps.
      - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule (50 of 247 windows)
      - 50,771 placed, 5,343 + 85 hold buffers
      - 8,898 cells, routed (sign-off)
+   * - `12 <12-release-1.0.1.rst>`_ release 1.0.1, SIGNOFF PASS
+     - 57e0306
+     - GDS, views, own checks and the whole sign-off with --record, then --release
+     - +46.5 routed (sign-off)
+     - 0
+     - +36.5 slow, +1.4 fast routed (sign-off)
+     - 0
+     - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule
+     - 50,771 placed, 5,343 + 85 hold buffers (as run 11)
+     - 8,898 cells, routed (sign-off)
    * - `13 <13-sram-lead-trial.rst>`_ macros clocked 100 ps ahead, 5 ps hold margin (trial)
      - 57e0306
      - global route, from run 11's placement

@@ -9,38 +9,59 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Layout of run 11, routed, units coloured as the legend gives](runs/11-closing.png)
+![Layout of run 12, routed, each unit in its own colour, dark for its registers and clock gates and light for its logic, macros grey, clock tree black, keep-out hatched](runs/12-release-1.0.1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
 that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 [doc/integration.rst](doc/integration.rst) has the notes for the top level.
 
-## Release 1.0
+## Release 1.0.1
 
-The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and
-none open, in run 11 ([runs/11-closing.rst](runs/11-closing.rst)). Release
-1.0 is commit `60eee4d`, the checkout that the sign-off of run 11 read. The
-commits after it add only the run record, runs/signoff.csv as that sign-off
-wrote it, this README and the integration notes.
+The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and none
+open in run 12, and `signoff run signoff/bfc.toml --release` on the same
+build gave SIGNOFF PASS with 30 checks passed, its record check finding all
+19 figures of runs/signoff.csv again. Release 1.0.1 is commit
+`243f57c`. It keeps the RTL, the flow's stage scripts and the layout of
+release 1.0 and changes the hand-off views, their check and the power
+results. Run 12 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)) is
+`make signoff NUM_CORES=8` in a clean clone at `1fd61b2`, whose stage inputs
+are those of release 1.0. The release commit was pulled into that clone
+during detailed routing, so the views, the own checks and the sign-off at
+its end ran from the release commit; no stage input changed. Every stage repeated run 11
+exactly (the same detailed-route markers, 331,403 um of wire, 587,885 vias
+and layout), `--record` left runs/signoff.csv unchanged, and every own
+check passed. signoff/pending is empty.
 
-Run 11 is `make signoff NUM_CORES=8` in a clean clone at `1470255`. Its
-sign-off failed only on the three rows of signoff/pending that named run
-09's failures, since each of those checks now passed. With the rows removed
-(`60eee4d`, no stage input changed), `signoff run signoff/bfc.toml --record`
-on the same build gave SIGNOFF PASS and wrote runs/signoff.csv. `signoff run
-signoff/bfc.toml --release` on that build then gave SIGNOFF PASS with 30
-checks passed, its record check finding all 19 figures of runs/signoff.csv
-again. Every stage input of the release commit is as in
-`1470255`; a clean `make signoff` of the release commit itself was not run.
-signoff/pending is empty.
+The views of release 1.0.1 (`make views`, build/views) differ from 1.0's as
+follows.
 
-The hand-off views come from run 11's final database with `make views`
-(build/views: bfc.gds, bfc.lef, bfc_slow.lib, bfc_fast.lib, bfc.v, bfc.spef,
-bfc_func.sdc, bfc_shift.sdc), and `make check-views` passed on them.
-doc/integration.rst gives run 11's figures for the top level.
+| view | release 1.0 | release 1.0.1 |
+|---|---|---|
+| LEF obstructions | the whole die on every layer, keep-out included | the die less the keep-out on every layer; in the keep-out only the block's own M8 and M9 straps |
+| Liberty, func | scalar arcs, BUFx4 driving cell on the data inputs | tables by clock and data slew and by load, no driving cell on any port |
+| Liberty, shift | none | bfc_shift_slow.lib and bfc_shift_fast.lib, with `scan_en` arcs |
+| constraints for the top level | none (the block-level files count from an internal register) | bfc_func_parent_{slow,typical,fast}.sdc and the shift ones, budgets from the `clk` pin |
+| constraints as signed off | bfc_func.sdc, bfc_shift.sdc | bfc_func_block.sdc, bfc_shift_block.sdc |
 
-The table gives the figures of run 11 unless it names another source. Timing
+`make check-views` no longer times the block again with the writer's
+method. It times a generated parent, with a kit register on the far side of
+every port, once with each Liberty model and once flat with the block's
+netlist and SPEF, and every port path must agree within 5 ps. It also holds
+the LEF's obstructions to the keep-out and the database.
+
+| check-views on the final database of runs 11 and 12 | release 1.0 views | release 1.0.1 views |
+|---|---|---|
+| parent, func at SS / FF, 450 port paths each | FAIL, 568 differences over 5 ps (input hold up to 10.8 ps optimistic, output setup 11.1 ps optimistic at SS) | PASS, largest difference 3.68 / 2.92 ps |
+| parent, shift at SS / FF, 454 port paths each | no model | PASS, largest difference 3.68 / 2.92 ps |
+| LEF obstructions against the keep-out | FAIL on all 13 layers | PASS |
+| LEF and GDS outline and pins | pass | pass (154 pins, 263 shapes) |
+
+The one-beam load is now measured with each beam enabled alone. Beam 2
+alone, which reads both weight macros, is the worst at 58.5% of full load
+against the specification's 60% (estimate).
+
+The table gives the figures of run 12 unless it names another source. Timing
 after the tree and at global route is the flow's own (estimated parasitics),
 not the sign-off's.
 
@@ -67,7 +88,8 @@ not the sign-off's.
 | DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | sign-off drc |
 | full load at TT, merge at its share of a symbol (estimate) | | 30.569 mW (steady 30.449, merge window 43.625) | make power |
 | idle power / full load at TT (estimate) | 15% | 8.3% (2.547 mW) | make power |
-| one beam / full load at TT (estimate) | 60% | 49.1% (15.008 mW) | make power |
+| one beam / full load at TT, worst of the three (estimate) | 60% | 58.5% (17.881 mW), beam 2 alone | make power |
+| beam 0 alone / beam 1 alone / full load at TT (estimate) | 60% | 49.1% (15.008 mW) / 49.0% (14.980 mW) | make power |
 | flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | make power |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | make scan-flush |
 | hold buffers at the tree / global route | (fewer) | 5,343 / 85 | flow |
@@ -75,6 +97,38 @@ not the sign-off's.
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
 so are slack figures of paths through the macros.
+
+## Release 1.0
+
+Release 1.0 is commit `60eee4d`, signed off in run 11
+([runs/11-closing.rst](runs/11-closing.rst)): `make signoff NUM_CORES=8` in a
+clean clone at `1470255`, then `signoff run signoff/bfc.toml --record` and
+`--release` on the same build at `60eee4d` (SIGNOFF PASS, 29 and 30 checks).
+Its layout is that of release 1.0.1, and so are every figure of the table
+above but the views and the one-beam rows. It is rebuilt with `git checkout
+60eee4d` and `make signoff` in a clean clone.
+
+## Toward release 1.1
+
+The commits after release 1.0.1 change records and documents, and begin the
+work on the clock tree and the hold buffers. From `edfc354` on, the
+clock-tree script clocks each macro 100 ps ahead of the registers' mean at
+SS, so the stage inputs of main differ from the release's from the clock
+tree on, and no run has yet built them to GDS (`git checkout 243f57c` gives
+release 1.0.1). `make clock-report` measures
+the tree and the hold buffers by class on a final database, and `make
+hold-movement` how far hold moves between the tree and the routed block.
+On run 11 the 5,428 hold buffers were 2,219 at macro inputs, 1,386 on scan
+links, 790 on the merge engine's writes into `u_weights` and 1,033 other,
+together 1.35% of full-load power, while the clock tree drew 16.4%
+(estimates). Hold at FF moved by no more than -4.8 ps between the tree and
+the routed block at 99.9% of the 5,195 endpoints that had less than 20 ps
+after the tree. A trial from run 11's placement
+([runs/13-sram-lead-trial.rst](runs/13-sram-lead-trial.rst)) clocked the
+macros 100 ps ahead of the registers' mean at SS and repaired hold to a 5 ps
+margin: 1,552 hold buffers at the tree and 27 at global route (run 11: 5,343
+and 85), no overflow, 3.2% less wire and setup +0.4 ps at global route. It
+was not routed in detail, and none of it is in a release.
 
 ## RTL freeze
 
@@ -105,22 +159,26 @@ checked in full.
   proven through detailed routing.
 * The fences of global placement cost wire: 423,622 um at global route in run
   11 against 375,541 um in run 08, which had none.
-* Hold buffers: the clock tree adds about 5,300. On run 07's final database
-  1,309 of the 1,524 buffered scan links met hold without their buffers,
-  which the 15 ps hold margin and the derate on the unshared clock path
-  called for. About 1,300 sit on the merge engine's writes into `u_weights`,
-  whose write gates are clocked about 100 ps after the merge registers at the
-  fast corner, and 1,600 to 2,200 at the macro inputs for the fakeram views'
-  50 ps hold time. Neither is changed.
-* The specification keeps data registers through a reset, but the RTL opens
-  nearly every clock gate while `rst_q` is high, those over data registers
-  alone included (lane operands, multiplier stages and accumulators, the
-  collector's sample banks, the merge's raw weight register and gain stages).
-  Those registers therefore load whatever their inputs hold in reset cycles
-  (lane 0's operands changed in 14 of the 23 reset cycles of `test=reset`,
-  in a probe of the RTL at `870309e`).
-  No output depends on them before a fresh load. The RTL is frozen, so
-  neither the enables nor the specification has been changed.
+* Hold buffers: run 12, like run 11, adds 5,343 at the tree and 85 at
+  global route. By `make clock-report` on run 11's final database, 2,219 sit
+  at macro inputs for the fakeram views' 50 ps hold time, 1,386 on scan
+  links, 790 on the merge engine's writes into `u_weights`, whose write
+  gates are clocked 38.9 ps after the merge registers at FF on average, and
+  1,033 on other paths. The trial of run 13 is not yet in a release.
+* Beam 2 alone draws 58.5% of full load against the specification's 60%,
+  and 2.574 mW of its lead over the other beams is the second weight macro,
+  from the typical-only view (estimate).
+* The parent-level constraints reproduce the block's port setup slack at SS
+  within 0.5 ps and its hold within 7.5 ps, since the block-level files were
+  read with the BUFx4 on `clk` and so took another reference register. TT
+  and FF were not compared this way. Each Liberty file carries one
+  clock-to-output value, so output hold at SS and output setup at FF are not
+  modelled, and there is no typical model.
+* Data registers behind gates that `rst_q` opens load whatever their inputs
+  hold in reset cycles (lane 0's operands changed in 14 of the 23 reset
+  cycles of `test=reset`, in a probe of the RTL at `870309e`). The
+  specification now says which registers keep their contents and why no
+  output depends on the others (section Reset). The RTL is frozen.
 
 Three mutants survive the sign-off's default draw (`signoff run
 signoff/bfc.toml --only lock,design,bench,mutants` at `870309e`: 29 of 30 and
@@ -165,7 +223,9 @@ below full load here.
 ## The project's own checks
 
 The internal-rules bench (tb/bfc_internal_tb.sv) wraps the sign-off bench
-unchanged and repeats its ten runs on the RTL. Lane operands may load only
+unchanged and repeats its ten runs on the RTL, and with them the one-beam
+runs of beams 1 and 2 (`test=one_beam1`, `test=one_beam2`), which are not in
+the sign-off's list. Lane operands may load only
 in the steps of frames whose tag enables their beam, and the merge's
 multiplier operands only with coupling read data. The gain multiplier's
 operands may load only inside a merge. Every gate over a reset register must
@@ -185,13 +245,16 @@ Each check below was seen to fail on a bad input before it was trusted.
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
 | power ratios and gated share | `make power-estimate` | idle and full activity swapped, a missing report section, clock gates replaced by buffers, a wrong activity scope |
-| routed power table, ratios and gated share | `make power` | the one-beam merge window's activity file missing; idle and full steady activity swapped (idle 1,082% of full load); an instance power file cut short |
+| routed power table, ratios and gated share | `make power` | the one-beam merge window's activity file missing; idle and full steady activity swapped (idle 1,082% of full load); an instance power file cut short; beam 2 alone given full-load activity (100%, worst one beam fails); the beam 1 merge section removed; a beam 1 activity file missing |
 | model unit tests | `make model-test` | the first frame with new weights expected one frame early |
 | bench | sign-off `bench` | one flipped output bit, a removed error pulse, an extra out_sym |
-| internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open |
+| internal rules (Verilator, RTL only) | `make internal-check` | lane 1's operand gate enabled always (mutant 22) and the gain steps kept through a reset or a restarting marker (mutant 93), both `[[fault]]`s of the sign-off; in scratch copies, the merge's operand gates enabled always, the lane root gates without the reset term, and the merge root and gain operand gates held open; one flipped output bit in a copy of `one_beam2.expect` |
 | model unit tests, shadow-bank writes | `make model-test` | a merge that logs eight of its nine row writes |
 | integration figures | `make integration` | a copy of the sign-off report with the ir item reworded, an ir log with one line added, a figures file without its end line or with a cut line, the keep-out's blockage made soft, a missing final database |
-| hand-off views against the final database, port arcs within 5 ps | `make check-views` | a LEF copy with out_valid moved from the east edge to the north edge; a fast Liberty replaced by the slow one (450 arcs off, hold by up to 126 ps); the Liberty files as write_timing_model wrote them, without derates (33 ps off at SS) |
+| hand-off views: each Liberty model against flat parent timing within 5 ps, LEF and GDS outline, pins and keep-out obstructions | `make check-views` | release 1.0's Liberty files (568 port paths over 5 ps); a model without `in_data[5]`; a cut figures file; release 1.0's LEF (obstructions over the keep-out on 13 layers); a LEF copy with two M8 straps removed, with a strap widened by 0.08 um, with the cover west of the keep-out removed; a LEF copy with out_valid moved to the north edge |
+| clock tree and hold buffers by class | `make clock-report` | a missing database or power folder; an SPEF with a syntax error; a pin table with a cut line; a hold table with its header only; a tree row deleted at one corner; power tables one hold buffer short |
+| hold movement between two databases | `make hold-movement` | a dump with an unreadable line; a missing database |
+| layout picture by unit | `make picture` | a missing database; a database with no cells |
 
 ## Layout of the repository
 
@@ -233,8 +296,11 @@ scan target check, and `signoff run --early` on the placed database.
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
 `eco`, `views` (GDS, LEF, Liberty, netlist, SPEF, SDC in build/views, from the
 final database alone), `check-views`, `check-final`, `scan-flush`,
-`power-estimate`, `power`, `picture`, `integration` (the top level's figures
-in build/integration from the final database and the sign-off's report), and
+`power-estimate`, `power`, `picture` (`PICTURE_ODB=` names any database),
+`integration` (the top level's figures in build/integration from the final
+database and the sign-off's report), `clock-report` (clock arrivals by unit
+and gate, hold buffers by class, in build/clock_report), `hold-movement`
+(`HOLD_EARLY=` and `HOLD_LATE=` name the databases), and
 `make signoff`, which rebuilds everything to GDS and then runs the views, the
 project's own scripts (check-views, check-final, scan-flush, xcheck,
 internal-check, power; a failing one does not stop the others, each logs to
