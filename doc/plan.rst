@@ -542,7 +542,12 @@ The macros need 50 ps of hold at every corner, and with their clock at the
 mean that hold fell wholly on the request paths into them, which took 2,219
 hold buffers in run 11. Those paths have setup to spare (at least 402.7 ps at
 SS in run 11), so the lead costs them nothing that matters, and the read
-paths out of the macros gain it (at least 443.3 ps of setup before). The ungated port registers of each side
+paths out of the macros gain it (at least 443.3 ps of setup before). The
+weight banks' write gates then move to the trunk tap that clocks their
+registers at the merge engine's mean arrival. On the tree builder's trunk
+they passed seven to nine balancing buffers and clocked the write registers
+38.9 ps after the merge registers that load them at FF (run 11), which took
+790 hold buffers. The ungated port registers of each side
 stand in their column at the pins and get one leaf buffer of their own
 (``clkport_input``, ``clkport_output``) beside them. Its input is tried on the
 twelve trunk taps within 120 um whose arrival lies nearest the one that puts

@@ -247,6 +247,64 @@ foreach {inst_name net_name} $::sram_clock_pins {
   puts "clock tree: $gate_name [expr {$moved ne "" ? "on $moved" : $above ne "" ? "stays behind the clock gate $above" : "stays, no tap ahead of its target"}]"
 }
 
+# the weight banks' write gates sat on the trunk 38.9 ps after the merge engine's registers at
+# FF (run 11, 790 hold buffers on the merge's writes), so each moves to the tap that clocks its
+# registers at the merge engine's mean arrival
+proc registers_behind {inst} {
+  set found {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || $load eq $inst} {
+        continue
+      }
+      if {[[$load getMaster] isSequential]} {
+        lappend found [dict get $::clock_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* [[$load getMaster] getName]] || [string match INV* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_late {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set merge_clocks {}
+set ::clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set ::clock_pins [get_full_name $pin] $pin
+  if {[string match u_merge.* [get_full_name $pin]]} {
+    lappend merge_clocks $pin
+  }
+}
+set merge_mean [mean_late $merge_clocks]
+foreach gate [$block getInsts] {
+  if {![string match u_weights.*.u_request.u_write_gate.u_icg [$gate getName]]} {
+    continue
+  }
+  set gate_name [$gate getName]
+  set registers [registers_behind $gate]
+  if {![llength $registers]} {
+    puts "clock tree: $gate_name drives no register, stays"
+    continue
+  }
+  set target [expr {[late_arrival $gate_name/CLK] - ([mean_late $registers] - $merge_mean)}]
+  set moved [hang [$gate findITerm CLK] $target $taps 0]
+  puts "clock tree: $gate_name, [llength $registers] registers, [expr {$moved ne "" ? "on $moved" : "stays"}]"
+}
+
 # hangs a gate's, buffer's or register's clock input on a tap that brings its port registers nearer
 # the mean; returns the tap (empty if none) and the group's offset in seconds
 proc hang_group {iterm pin pins taps} {

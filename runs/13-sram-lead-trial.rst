@@ -2,13 +2,11 @@
 Macros clocked ahead and a 5 ps hold margin, to global route
 ============================================================
 
-Two trials of fixes for the hold buffers and the clock tree, judged at the
+Three trials of fixes for the hold buffers and the clock tree, judged at the
 clock tree and at global route on four threads. The first starts from run
 11's placement (stage inputs of release 1.0 up to placement, copied with
-their stamps), runs the ``flow/cts.tcl`` of the commit that follows release
-1.0.1 and passes ``HOLD_SLACK_MARGIN=5`` on make's command line. Neither
-trial was routed in detail. The picture is the first trial at global
-route.
+their stamps), runs the ``flow/cts.tcl`` of ``edfc354`` and passes ``HOLD_SLACK_MARGIN=5`` on make's command line. No trial
+was routed in detail. The picture is the first trial at global route.
 
 .. image:: 13-sram-lead-trial.png
    :width: 600
@@ -171,79 +169,11 @@ gates moved as intended (1.8, 3.5, 2.3 and 0.9 ps from their targets).
 The clock pin at the middle of the edge took 30 to 35 ps off the insertion
 delay at SS, but the run added 493 more hold buffers than the first and its
 worst clock-pin slew rose by 11.9 ps. Placement ran again, so the two
-changes are not separated by this run, and neither is kept. The second
-trial's changes, on top of the first trial's ``flow/cts.tcl``:
+changes are not separated by this run. The write gates' move is kept and
+measured alone in the third trial. The clock pin's move is not kept:
 
 .. code-block:: diff
 
-   diff --git a/flow/cts.tcl b/flow/cts.tcl
-   index 7bf2c83..6f73a43 100644
-   --- a/flow/cts.tcl
-   +++ b/flow/cts.tcl
-   @@ -247,6 +247,63 @@ foreach {inst_name net_name} $::sram_clock_pins {
-      puts "clock tree: $gate_name [expr {$moved ne "" ? "on $moved" : $above ne "" ? "stays behind the clock gate $above" : "stays, no tap ahead of its target"}]"
-    }
-    
-   +# the weight banks' write gates sat on the trunk about 40 ps after the merge engine's registers at
-   +# FF (run 11, 790 hold buffers on the merge's writes), so each moves to the tap that clocks its
-   +# registers at the merge engine's mean arrival
-   +proc registers_behind {inst} {
-   +  set found {}
-   +  set nets [list [[$inst findITerm GCLK] getNet]]
-   +  while {[llength $nets]} {
-   +    set nets [lassign $nets net]
-   +    if {$net eq "NULL"} {
-   +      continue
-   +    }
-   +    foreach iterm [$net getITerms] {
-   +      set load [$iterm getInst]
-   +      if {![$iterm isInputSignal] || $load eq $inst} {
-   +        continue
-   +      }
-   +      if {[[$load getMaster] isSequential]} {
-   +        lappend found [dict get $::clock_pins [string map {\\ ""} [$load getName]]/[[$iterm getMTerm] getName]]
-   +      } elseif {[string match BUF* [[$load getMaster] getName]] || [string match INV* [[$load getMaster] getName]]} {
-   +        lappend nets [[$load findITerm Y] getNet]
-   +      }
-   +    }
-   +  }
-   +  return $found
-   +}
-   +
-   +proc mean_late {pins} {
-   +  set sum 0.0
-   +  foreach pin $pins {
-   +    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-   +  }
-   +  return [expr {$sum / [llength $pins]}]
-   +}
-   +
-   +set merge_clocks {}
-   +set ::clock_pins {}
-   +foreach pin [all_registers -clock_pins] {
-   +  dict set ::clock_pins [get_full_name $pin] $pin
-   +  if {[string match u_merge.* [get_full_name $pin]]} {
-   +    lappend merge_clocks $pin
-   +  }
-   +}
-   +set merge_mean [mean_late $merge_clocks]
-   +foreach gate [$block getInsts] {
-   +  if {![string match u_weights.*.u_request.u_write_gate.u_icg [$gate getName]]} {
-   +    continue
-   +  }
-   +  set registers [registers_behind $gate]
-   +  if {![llength $registers]} {
-   +    continue
-   +  }
-   +  set gate_name [$gate getName]
-   +  set target [expr {[late_arrival $gate_name/CLK] - ([mean_late $registers] - $merge_mean)}]
-   +  set moved [hang [$gate findITerm CLK] $target $taps 0]
-   +  puts "clock tree: $gate_name, [llength $registers] registers, [expr {$moved ne "" ? "on $moved" : "stays"}]"
-   +}
-   +
-    # hangs a gate's, buffer's or register's clock input on a tap that brings its port registers nearer
-    # the mean; returns the tap (empty if none) and the group's offset in seconds
-    proc hang_group {iterm pin pins taps} {
    diff --git a/flow/pins.tcl b/flow/pins.tcl
    index d6a39b4..1721c2a 100644
    --- a/flow/pins.tcl
@@ -265,6 +195,75 @@ trial's changes, on top of the first trial's ``flow/cts.tcl``:
    +set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
    +set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
     puts "pins: [llength $west] west, [llength $east] east, [llength $south] south"
+
+A third trial
+=============
+
+The third trial is the first with the write gates' move of the second
+(``flow/cts.tcl`` as committed with this section), again from run
+11's placement with ``HOLD_SLACK_MARGIN=5``, on six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - run 11
+     - first trial
+     - third trial
+   * - clock tree
+     - hold buffers
+     - 5,343
+     - 1,552
+     - 365
+   * - clock tree
+     - setup slow; hold slow / fast
+     - +14.6; +33.0 / +13.7 ps
+     - +18.2; +6.8 / +5.0 ps
+     - +8.3; +10.1 / +5.1 ps
+   * - clock tree
+     - port registers, slow / fast
+     - 14.5 / 2.3 ps
+     - 17.6 / 15.4 ps
+     - 14.9 / 7.4 ps
+   * - clock tree
+     - insertion delay, slow mean / spread
+     - 463.5 / 152.5 ps
+     - 468.0 / 179.0 ps
+     - 467.5 / 194.6 ps
+   * - clock tree
+     - clock-pin slew at the registers, TT
+     - 47.3 ps
+     - 47.3 ps
+     - 47.3 ps
+   * - global route
+     - hold buffers; overflow; wire
+     - 85; 0; 423,622 um
+     - 27; 0; 410,186 um
+     - 19; 0; 408,837 um
+   * - global route
+     - setup slow; hold slow / fast
+     - +9.0; +31.1 / +14.8 ps
+     - +0.4; +6.9 / +5.1 ps
+     - +1.7; +6.5 / +5.2 ps
+   * - global route
+     - port registers, slow / fast
+     - 19.2 / 4.3 ps
+     - 19.1 / 17.9 ps
+     - 23.6 / 16.1 ps
+   * - global route
+     - clock-pin slew, slowest corner
+     - 67.5 ps
+     - 70.1 ps
+     - 73.5 ps
+
+With the write registers clocked at the merge engine's mean, the hold
+buffers fell to 365 at the tree and 19 at global route, 384 in all against
+5,428 in run 11, which is inside the 1,500 aimed at for release 1.1. The
+write gates moved to within 0.0 to 3.6 ps of their targets. The port
+registers stay within 30 ps of the mean, though 23.6 ps at SS is nearer it
+than run 11's 19.2 ps, and the spread of the insertion delay grew to
+198.5 ps at SS at global route.
 
 Not done
 ========

@@ -160,13 +160,13 @@ without taps.
      - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule
      - 50,771 placed, 5,343 + 85 hold buffers (as run 11)
      - 8,898 cells, routed (sign-off)
-   * - `13 <13-sram-lead-trial.rst>`_ macros clocked 100 ps ahead, 5 ps hold margin (trial)
+   * - `13 <13-sram-lead-trial.rst>`_ macros clocked 100 ps ahead, write gates at the merge mean, 5 ps hold margin (third trial)
      - 57e0306
      - global route, from run 11's placement
-     - +0.4 (flow)
+     - +1.7 (flow)
      - 0
-     - +6.9 slow, +5.1 fast (flow)
+     - +6.5 slow, +5.2 fast (flow)
      - 0
      - not run
-     - 50,771 placed, 1,552 + 27 hold buffers
+     - 50,771 placed, 365 + 19 hold buffers (first trial 1,552 + 27)
      - not recorded

@@ -113,7 +113,8 @@ above but the views and the one-beam rows. It is rebuilt with `git checkout
 The commits after release 1.0.1 change records and documents, and begin the
 work on the clock tree and the hold buffers. From `edfc354` on, the
 clock-tree script clocks each macro 100 ps ahead of the registers' mean at
-SS, so the stage inputs of main differ from the release's from the clock
+SS and, from the commit after the run 12 record, the weight banks' write
+registers at the merge engine's mean, so the stage inputs of main differ from the release's from the clock
 tree on, and no run has yet built them to GDS (`git checkout 243f57c` gives
 release 1.0.1). `make clock-report` measures
 the tree and the hold buffers by class on a final database, and `make
@@ -123,12 +124,17 @@ links, 790 on the merge engine's writes into `u_weights` and 1,033 other,
 together 1.35% of full-load power, while the clock tree drew 16.4%
 (estimates). Hold at FF moved by no more than -4.8 ps between the tree and
 the routed block at 99.9% of the 5,195 endpoints that had less than 20 ps
-after the tree. A trial from run 11's placement
+after the tree. Trials from run 11's placement
 ([runs/13-sram-lead-trial.rst](runs/13-sram-lead-trial.rst)) clocked the
 macros 100 ps ahead of the registers' mean at SS and repaired hold to a 5 ps
 margin: 1,552 hold buffers at the tree and 27 at global route (run 11: 5,343
-and 85), no overflow, 3.2% less wire and setup +0.4 ps at global route. It
-was not routed in detail, and none of it is in a release.
+and 85). Clocking the weight banks' write registers at the merge engine's
+mean as well brought them to 365 and 19, with no overflow, 3.5% less wire
+and setup +1.7 ps at global route. Both moves are in the clock-tree script
+on main; the 5 ps margin is not (flow/config.mk keeps 15 ps), because hold
+moved by up to 16.7 ps after the tree in run 11 and the ECO stage has no
+post-route margin yet. None of it was routed in detail, and none is in a
+release.
 
 ## RTL freeze
 
