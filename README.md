@@ -104,7 +104,7 @@ Release 1.0 is commit `60eee4d`, signed off in run 11
 ([runs/11-closing.rst](runs/11-closing.rst)): `make signoff NUM_CORES=8` in a
 clean clone at `1470255`, then `signoff run signoff/bfc.toml --record` and
 `--release` on the same build at `60eee4d` (SIGNOFF PASS, 29 and 30 checks).
-Its layout is that of release 1.0.1, and so are every figure of the table
+Its layout is that of release 1.0.1, and so is every figure of the table
 above but the views and the one-beam rows. It is rebuilt with `git checkout
 60eee4d` and `make signoff` in a clean clone.
 
@@ -113,12 +113,12 @@ above but the views and the one-beam rows. It is rebuilt with `git checkout
 The commits after release 1.0.1 change records and documents, and begin the
 work on the clock tree and the hold buffers. From `edfc354` on, the
 clock-tree script clocks each macro 100 ps ahead of the registers' mean at
-SS and, from the commit after the run 12 record, the weight banks' write
-registers at the merge engine's mean, so the stage inputs of main differ from the release's from the clock
-tree on, and no run has yet built them to GDS (`git checkout 243f57c` gives
-release 1.0.1). `make clock-report` measures
-the tree and the hold buffers by class on a final database, and `make
-hold-movement` how far hold moves between the tree and the routed block.
+SS and, from `55a6f59` on, the weight banks' write registers at the merge
+engine's mean, so the stage inputs of main differ from the release's from
+the clock tree on, and no run has yet built them to GDS (`git checkout
+243f57c` gives release 1.0.1). `make clock-report` measures the tree and the
+hold buffers by class on a final database, and `make hold-movement` how far
+hold moves between the tree and the routed block.
 On run 11 the 5,428 hold buffers were 2,219 at macro inputs, 1,386 on scan
 links, 790 on the merge engine's writes into `u_weights` and 1,033 other,
 together 1.35% of full-load power, while the clock tree drew 16.4%
