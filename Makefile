@@ -67,6 +67,8 @@ check-final: eco
 
 # timing repair on the routed database, written as a variant of its own
 ECO_RESULTS = $(WORK)/results/asap7/bfc/eco
+# the hold margin that the routed block keeps (ps), derived in the specification's Timing budget
+ECO_HOLD_MARGIN ?= 1
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
@@ -74,7 +76,7 @@ eco: finish
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/timing_figures.tcl
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_final.*
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS))
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 # the variant's own log folder, which its GDS step writes into (tee failed without it)
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb

@@ -562,6 +562,20 @@ in ``func``. Counted in, the chain heads once made the script move stage gates
 of the lanes and the merge engine off their unit's root gate, which the
 sign-off's equivalence check found (868 registers' next states differed).
 
+Hold sets how far apart the tree may clock two register groups that exchange
+data. At FF an ``SDFHx1`` launches in about 31 ps (clock to QN) and its SI
+needs 6.8 ps of hold (run 12), so a scan link with no logic between two
+registers keeps about 16 ps once the 8 ps hold uncertainty is taken. The 5%
+derate takes a tenth of the clock path that the two registers do not share
+(10 ps for 100 ps of it), so groups linked that way may differ by at most
+about 16 ps less a tenth of their unshared clock path: a few ps for groups on
+different branches of a tree with about 240 ps of insertion at FF. No tree
+holds that across the die. The tree builder balances the register groups,
+the flow's script holds the port registers within 30 ps of the mean and moves
+the macros and the weight banks' write gates as above, and the hold repair
+gives the links between groups that stay apart their delay, with the margins
+of the Timing budget.
+
 Power and gating plan
 =====================
 
@@ -766,8 +780,19 @@ counts as stock (M5.W.2, M8 width and spacing, V-to-metal alignment).
 
 Static IR drop must be at most 3% per rail, which is 21 mV at 0.7 V. The block
 is flat, so the whole 21 mV belongs to its one level. The M9 straps of each
-net repeat every 10 um, so a cell lies at most 5 um of M1 rail from a stack of
-each net. That is enough for logic cells, but a BUFx12 clock buffer draws
+net repeat every 10 um, the first VDD strap 2.0 um and the first VSS strap
+7.0 um from the core's west edge. That pattern alone leaves the last VSS strap
+8.0 um from the core's east edge, so the rails at the core edges ran 6.8 um
+(west) and 7.8 um (east) from a VSS stack, beside the port registers of both
+edge columns with their clock and hold buffers, and run 11's VSS peak (2.50%)
+lay there, at x = 1.3 um. A VSS strap
+therefore stands at each core edge as well. Beside a 1.2 um strap the deck
+wants 1.0 um of space (the M9 spacing table), which leaves 1.4 um between the
+core's west edge and the first VDD strap, so both edge straps are 0.32 um wide:
+the west one flush with the core edge, the east one 1.08 um east of the last
+VDD strap. A narrow strap takes one rail stack at its centre. With them a cell
+lies at most 5 um of M1 rail from a stack of each net, the edge columns
+included. That is enough for logic cells, but a BUFx12 clock buffer draws
 about 50 uA and drops 24 mV over 5 um of rail (run 09). The port and leaf
 clock buffers that the tree script adds are therefore placed midway between
 a VDD and a VSS strap. For the IR analysis each
@@ -815,6 +840,27 @@ shared with another level.
    * - port register skew
      - within 30 ps
      - of the mean clock arrival
+   * - synthesis mapping target
+     - 650 ps
+     - 904.2 less 27 (setup uncertainty), 30 (spread between register
+       groups, the port registers' bound), 30 (clock to QN) and 23 (setup),
+       over 1.05 (derate), less 14.1% for wire and the buffers that repair
+       it (the median share on run 12's 169 paths with at least 600 ps of
+       logic at SS): 649.7 ps. ABC maps the same netlist at 650 and at the
+       700 ps used up to release 1.0.1 (51,658 cells, 10,658.8 um2, 15.3%
+       SLVT)
+   * - hold repair margin at the tree and at global route
+     - 9 ps
+     - the routed block's own 1 ps, plus 7.3 ps, the largest loss of FF hold
+       from the tree to sign-off of all but one of 4,669 endpoints under
+       20 ps (run 12: median 0.2 ps, 0.1% of them 6.7 ps); the one, a scan
+       link from the east output column that lost 15.4 ps, is left to the
+       ECO stage
+   * - hold margin after routing (ECO stage)
+     - 1 ps
+     - the largest difference between the flow's routed timing and the
+       sign-off's (run 12: 0.6 ps on setup at SS, none on hold); the ECO
+       stage repairs every hold path under it
    * - threshold voltage
      - LVT base
      - SLVT on at most 25% of cells

@@ -248,6 +248,64 @@ foreach entry [lrange [lsort -unique $stray] 0 9] {
   puts "check:   $entry"
 }
 
+# every point of an M1 rail at most 5 um of rail from a via stack of its net (the specification's Layers
+# and power grid); the stacks are the flow's rail_via12 cuts on the rails
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getName] eq "rail_via12"} {
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          dict lappend stacks $y [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M1"} {
+        lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+      }
+    }
+  }
+  set worst 0.0
+  set where "no rails"
+  foreach rail $rails {
+    lassign $rail x0 y x1
+    set xs {}
+    if {[dict exists $stacks $y]} {
+      foreach x [dict get $stacks $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    if {![llength $xs]} {
+      set far [expr {$x1 - $x0}]
+      set at $x0
+    } else {
+      set xs [lsort -integer $xs]
+      set far [expr {[lindex $xs 0] - $x0}]
+      set at $x0
+      if {$x1 - [lindex $xs end] > $far} {
+        set far [expr {$x1 - [lindex $xs end]}]
+        set at $x1
+      }
+      foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        if {($b - $a) / 2 > $far} {
+          set far [expr {($b - $a) / 2}]
+          set at [expr {($a + $b) / 2}]
+        }
+      }
+    }
+    if {[um $far] > $worst || $where eq "no rails"} {
+      set worst [um $far]
+      set where [format "x %.2f y %.2f" [um $at] [um $y]]
+    }
+  }
+  figure "$net_name rail to its nearest stack" [format "%.2f um (%s)" $worst $where] "at most 5 um" \
+    [expr {[llength $rails] > 0 && [dict size $stacks] > 0 && $worst <= 5.0}]
+}
+
 # threshold voltage: SLVT at most a quarter of the logic cells (taps, fillers and macros not counted)
 set logic 0
 set slvt 0

@@ -17,7 +17,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 700
+# ABC's target: the period less the setup uncertainty, the spread between register groups, clock to Q,
+# setup and the derate, less the share of wire (the specification's Timing budget); ABC mapped the same
+# netlist at 650 and 700 ps
+export ABC_CLOCK_PERIOD_IN_PS = 650
 export ADDER_MAP_FILE =
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
@@ -42,7 +45,9 @@ export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place.tcl
 
 # clock tree and timing repair
-export HOLD_SLACK_MARGIN = 15
+# what routing and extraction move FF hold by from the tree to sign-off, plus the 1 ps that the routed
+# block keeps (the specification's Timing budget)
+export HOLD_SLACK_MARGIN = 9
 export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = flow/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \

@@ -140,7 +140,10 @@ puts "eco: $swaps chain ends moved"
 
 # with nothing to repair, the routed database is the final one, and the router is not run again
 # (the SDC sets no fanout limit, and OpenSTA's fanout count crashes without one)
-set violations [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < 0}] \
+# the routed block keeps a hold margin of its own (ECO_HOLD_MARGIN, ps; see the specification's
+# Timing budget for its derivation), so that a hold path under it is repaired here as a miss
+set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+set violations [list [expr {[sta::worst_slack -max] < 0}] [expr {[sta::worst_slack -min] < $eco_hold_margin}] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $swaps]
 puts "eco: setup miss, hold miss, slew and capacitance violations, chain ends moved: $violations"
 if {$violations eq {0 0 0 0 0}} {
@@ -160,7 +163,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # only new and resized cells move
 set held {}

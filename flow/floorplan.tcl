@@ -261,6 +261,63 @@ dict for {span rows} $dropped {
   puts "floorplan: $rows row pieces in x $span um hold no strap of each net and are left out"
 }
 
+# a rail stack stands 0.25 um either side of a wide strap's centre and at a narrow strap's centre,
+# where the rail reaches 0.1 um past it (flow/rail_stacks.tcl); each row ends within 5 um of rail of a
+# stack of each net, so that no cell lies further from one (the specification's Layers and power grid)
+set straps [m9_straps $block]
+set reach 5.0
+set trimmed {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [expr {double([$box xMin]) / $dbu}]
+  set row_x1 [expr {double([$box xMax]) / $dbu}]
+  set low -Inf
+  set high Inf
+  foreach net {VDD VSS} {
+    set stacks {}
+    foreach strap $straps {
+      lassign $strap strap_net centre width
+      if {$strap_net ne $net} {
+        continue
+      }
+      foreach offset [expr {$width >= 0.6 ? {-0.25 0.25} : {0.0}}] {
+        set x [expr {$centre + $offset}]
+        if {$x - 0.1 >= $row_x0 - 1e-6 && $x + 0.1 <= $row_x1 + 1e-6} {
+          lappend stacks $x
+        }
+      }
+    }
+    if {![llength $stacks]} {
+      error "floorplan: row [$row getName] at x $row_x0 - $row_x1 um has no $net stack"
+    }
+    set stacks [lsort -real $stacks]
+    set low [expr {max($low, [lindex $stacks 0] - $reach)}]
+    set high [expr {min($high, [lindex $stacks end] + $reach)}]
+  }
+  if {$low <= $row_x0 && $high >= $row_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set width [$site getWidth]
+  set x0 [$box xMin]
+  if {$low > $row_x0} {
+    set x0 [expr {[$box xMin] + int(ceil(($low - $row_x0) * $dbu / $width)) * $width}]
+  }
+  set x1 [$box xMax]
+  if {$high < $row_x1} {
+    set x1 [expr {[$box xMax] - int(ceil(($row_x1 - $high) * $dbu / $width)) * $width}]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $width}] $width
+  dict incr trimmed [format "%.3f-%.3f to %.3f-%.3f" $row_x0 $row_x1 [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+dict for {span rows} $trimmed {
+  puts "floorplan: $rows rows in x $span um, within 5 um of a stack of each net"
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

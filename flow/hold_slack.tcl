@@ -11,6 +11,8 @@ if {$::env(HOLD_SPEF) ne ""} {
   read_spef $::env(HOLD_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # the clock tree stage estimates clock wires on M5, as flow/cts_prepare.tcl sets
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

@@ -69,9 +69,11 @@ foreach net_name {VDD VSS} {
   set ending 0
   foreach strap [supply_shapes $net M9] {
     set center [expr {([$strap xMin] + [$strap xMax]) / 2}]
+    # the two stacks stand 0.25 um either side of a strap's centre, and one at the centre of an edge strap
+    set offsets [expr {[$strap getDX] >= round(0.6 * $dbu) ? $stack_offsets : {0}}]
     foreach rail [supply_shapes $net M1] {
       set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-      foreach offset $stack_offsets {
+      foreach offset $offsets {
         set x [expr {$center + $offset}]
         if {$x - 100 < [$rail xMin] || $x + 100 > [$rail xMax] || $y < [$strap yMin] || $y > [$strap yMax]} {
           continue
