@@ -757,8 +757,22 @@ Pins
      - ``rst_n``
      - within the 2 um to 6 um from the core's west edge, beside ``rst_q``
    * - south
-     - ``clk``, ``scan_*`` (18 pins)
+     - ``clk``
+     - within 0.5 um to 1.5 um of the core's west edge
+   * - south
+     - ``scan_*`` (17 pins)
      - anywhere along the edge
+
+``clk`` stays where the pin placer put it up to release 1.0.1, beside the
+input register column and ``rst_q``. The insertion delay that it sets is
+mostly the balancing delay that brings every group to the mean, not the
+distance from the pin: moved to the middle of the south edge (run 13, second
+trial, with placement run again) the clock took 30 to 35 ps off the insertion
+delay at SS, but the tree then needed 2,047 hold buffers against 384 with the
+pin at the west end (third trial, on run 11's placement) and its clock pins
+reached 82.0 ps of slew at SS against 73.5 ps. The two trials differ in their
+placement as well, so the comparison is not a clean one; the pin was left
+where the signed-off releases had it.
 
 Layers and power grid
 ---------------------
