@@ -659,18 +659,26 @@ below the stores and the bank columns that it reads and writes. At about
 north band leaves between ``u_cinv`` and the western bank column, so the
 weight path takes that gap and the channel between the bank columns instead.
 
-Global placement places every unit freely. Up to release 1.0.1 it held the
-merge engine and the collector in fences, which brought their port registers
-near the mean clock arrival (run 09). The flow's clock-tree script now gives
-the port registers a clock of their own, and placed without the fences (run
-14's record) the block had 11% less wire after placement (HPWL 219,968
-against 246,800 um) and 26 ps more setup slack at SS, so neither fence is
-kept. Each port register and its port buffer are placed beside their pin
-after global placement, which gives the input register and ``rst_q`` one
-column at the west edge and the output register one at the east edge. The
-keep-out's hard blockage is lifted for the global placements and put back
-after them, as in the placement that judged the fences; the keep-out has no
-rows, so no cell lands in it meanwhile.
+Global placement holds the merge engine and the collector in fences
+(``flow/regions.tcl``). A logic cell belongs to a unit when every register
+that its output reaches through logic is that unit's, since synthesis is
+flat and only registers keep their unit's name. The merge engine's fence
+runs from the west edge as far east as its cells need at 55%, between a
+quarter of the core height and 1 um below the macros; the collector's lies at
+the west end of the band below it. The fences are removed after global
+placement, so that the tree and the repairs can put buffers beside their
+loads. Placed without them (run 14's record, fourth trial) the block had 11%
+less wire after placement (HPWL 219,968 against 246,800 um) and 26 ps more
+setup slack at SS, but the tree then needed 1,953 hold buffers against 365
+with them (run 13, third trial; both with a 5 ps hold margin), and its mean
+insertion delay at SS rose to 498.3 ps, so both fences stay. The two were not
+judged one at a time. Each port register and its port buffer are then placed beside their
+pin, which gives the input register and ``rst_q`` one column at the west edge
+and the output register one at the east edge. The global placer counts a hard
+placement blockage into every fence (1,667 um2 of fixed cells in a fence that
+held none), so the keep-out's blockage is lifted for the global placements
+and put back after them. The keep-out has no rows, so no cell lands in it
+meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -698,12 +706,13 @@ pins on the west side, so the eastern column faces the channel between the
 columns and the western column faces the logic west of it, and no macro pin
 faces the keep-out or the die edge.
 
-In run 11, with the fences, the configuration registers formed a row above
-the collector and lane 0, and lanes 4 and 5 (beam 2), which take bytes from
-both macros of a bank and 16 bits from a row-8 register, lay north of the
-beam 1 lanes: lane 4 east of the merge engine below the keep-out, and lane 5
-spread over the band below the keep-out and the gap beside the western bank
-column.
+Only the merge engine and the collector are fenced, and global placement
+puts the other units. In run 11 the configuration registers formed a row
+above the collector and lane 0, and lanes 4 and 5 (beam 2), which take bytes
+from both macros of a bank and 16 bits from a row-8 register, lay north of
+the beam 1 lanes: lane 4 east of the merge engine below the keep-out, and
+lane 5 spread over the band below the keep-out and the gap beside the
+western bank column.
 
 A hard placement blockage keeps the 4 um in front of each macro's pin edge
 free of cells (3 um beyond the 1 um row halo), so that the router can leave
@@ -743,12 +752,12 @@ Pins
    * - west
      - ``in_*`` (66 pins)
      - along the south band, from 2 um above the core edge to 1 um below the
-       band's top (a quarter of the core height), beside the input register
-       column
+       merge engine's fence, beside the input register column
    * - east
      - ``out_*`` (67 pins)
-     - from 2 um above the core edge to 10 um above the south band's top,
-       beside the output register column, well below the keep-out
+     - from 2 um above the core edge to 10 um above the foot of the merge
+       engine's fence, beside the output register column, well below the
+       keep-out
    * - south
      - ``rst_n``
      - within the 2 um to 6 um from the core's west edge, beside ``rst_q``

@@ -2,8 +2,8 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# no group or region is left from global placement (flow/regions.tcl), and the keep-out's blockage
-# goes back
+# the fence has placed the merge engine; taken away now, so that the tree and the repairs may put
+# buffers beside their loads, and the keep-out's blockage back
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group

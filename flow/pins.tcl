@@ -18,11 +18,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# the sample path keeps the south band, the lowest quarter of the core: samples at its west end, the
-# reset beside them on the south edge, beams at its east end
+# the sample path keeps the south band below the merge engine's fence: samples at its west end,
+# the reset beside them on the south edge, beams at its east end
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set band [expr {double([$core yMin] + round(0.25 * [$core dy])) / $dbu}]
+set band [expr {double([[lindex [[$block findRegion merge] getBoundaries] 0] yMin]) / $dbu}]
 set x0 [expr {double([$core xMin]) / $dbu}]
 set y0 [expr {double([$core yMin]) / $dbu}]
 set reset [lsearch -exact $south rst_n]
