@@ -671,7 +671,7 @@ loads. Placed without them (run 14's record, fourth trial) the block had 11%
 less wire after placement (HPWL 219,968 against 246,800 um) and 26 ps more
 setup slack at SS, but the tree then needed 1,953 hold buffers against 365
 with them (run 13, third trial; both with a 5 ps hold margin), and its mean
-insertion delay at SS rose to 498.3 ps, so both fences stay. The two were not
+insertion delay at SS was 498.3 ps against 467.5 ps, so both fences stay. The two were not
 judged one at a time. Each port register and its port buffer are then placed beside their
 pin, which gives the input register and ``rst_q`` one column at the west edge
 and the output register one at the east edge. The global placer counts a hard
