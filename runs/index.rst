@@ -170,3 +170,13 @@ without taps.
      - not run
      - 50,771 placed, 365 + 19 hold buffers (first trial 1,552 + 27)
      - not recorded
+   * - `14 <14-fence-and-eco-trials.rst>`_ placement without fences (fourth trial); a routed ECO on run 12's database
+     - 57e0306
+     - global route (fourth trial); ECO cut off in its first detailed-route pass
+     - +10.6 (flow, fourth trial)
+     - 0
+     - +5.0 slow, +5.1 fast (flow, fourth trial)
+     - 0
+     - not run
+     - 1,953 + 235 hold buffers (fourth trial)
+     - not recorded
