@@ -157,6 +157,11 @@ checked in full.
 * The clock-pin slew at TT is 55.9 ps against 60 ps, and the VSS drop 2.50%
   against 3%, at the hold buffers of the input register column at the west
   edge, 6.5 um of M1 rail from the first VSS stack.
+* The pin placer packs the port pins at the M4 track pitch of 0.096 um in
+  places: in run 15's placement the 66 west pins span 18.9 um (38 gaps under
+  0.15 um) and the 67 east pins 12.2 um (49), and the south edge has 10 such
+  gaps on M5. The top level must reach each pin on its own track. No check of
+  the project or the sign-off judges pin pitch.
 * drc runs on 50 of the die's 247 windows, as the sign-off draws them. The
   rest of the die was not checked by the deck.
 * The ECO stage's chain-end swap (`44c12a2`) was not needed in run 11. Its
@@ -246,7 +251,7 @@ Each check below was seen to fail on a bad input before it was trusted.
 |---|---|---|
 | four-state reset check (Icarus) | `make xcheck` | out_valid left out of the reset (tests/faults, also a `[[fault]]` of the sign-off) |
 | vector regeneration | `make cases-check` | a committed meta file with one line added |
-| floorplan and scan targets | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings; a copy of a placed database with a ten-site row in the gap beside a macro |
+| floorplan and scan targets, each rail within 5 um of a via stack of its net | `make check-floorplan` | MAX_ROUTING_LAYER set to M8 in a scratch copy of the settings; a copy of a placed database with a ten-site row in the gap beside a macro; run 12's placed database (VDD rails up to 7.34 um and VSS rails up to 7.75 um from a stack) |
 | the same with the SLVT share and chains through hold buffers, on the final database | `make check-final` | a copy of a global-route database with a third of the cells swapped to SLVT (39.21%); its routed-wire scan, copied with M5 as the top layer, counted 1,639 path points above it on run 07's final database |
 | CI flow gates | `make ci-place` | placement buffers without a supply connection, caught before `global_connect` was added |
 | scan flush | `make scan-flush` | a netlist copy with the scan inputs of two flops swapped |
