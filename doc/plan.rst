@@ -670,7 +670,8 @@ placement, so that the tree and the repairs can put buffers beside their
 loads. Placed without them (run 14's record, fourth trial) the block had 11%
 less wire after placement (HPWL 219,968 against 246,800 um) and 26 ps more
 setup slack at SS, but the tree then needed 1,953 hold buffers against 365
-with them (run 13, third trial; both with a 5 ps hold margin), and its mean
+with them (run 13, third trial; both with a 5 ps hold margin, as the repair
+reported them), and its mean
 insertion delay at SS was 498.3 ps against 467.5 ps, so both fences stay. The two were not
 judged one at a time. Each port register and its port buffer are then placed beside their
 pin, which gives the input register and ``rst_q`` one column at the west edge
@@ -874,7 +875,8 @@ shared with another level.
        from the tree to sign-off of all but one of 4,669 endpoints under
        20 ps (run 12: median 0.2 ps, 0.1% of them 6.7 ps); the one, a scan
        link from the east output column that lost 15.4 ps, is left to the
-       ECO stage
+       ECO stage. Run 15 moved FF hold by 10.8 ps at the 0.1% point and by
+       12.7 ps at most, and ended at +1.6 ps
    * - hold margin after routing (ECO stage)
      - 1 ps
      - the largest difference between the flow's routed timing and the

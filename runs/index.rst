@@ -180,3 +180,13 @@ without taps.
      - not run
      - 1,953 + 235 hold buffers (fourth trial)
      - not recorded
+   * - `15 <15-release-1.1.rst>`_ release 1.1, SIGNOFF PASS
+     - 57e0306
+     - GDS, views, own checks and the whole sign-off with --record, then --release
+     - +20.8 routed (sign-off)
+     - 0
+     - +17.0 slow, +1.6 fast routed (sign-off)
+     - 0
+     - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule
+     - 50,736 placed, 2,280 hold buffers in the final database
+     - 8,668 cells, routed (sign-off)

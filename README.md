@@ -9,61 +9,71 @@ by the 16 x 16 coupling inverse and the calibration gains into a shadow weight
 bank. It is one flat ASAP7 block on one clock at 1105.92 MHz (904.2 ps), with
 six complex MAC lanes and seven SRAM macros.
 
-![Layout of run 12, routed, each unit in its own colour, dark for its registers and clock gates and light for its logic, macros grey, clock tree black, keep-out hatched](runs/12-release-1.0.1.png)
+![Layout of run 15, release 1.1, routed, each unit in its own colour, dark for its registers and clock gates and light for its logic, macros grey, clock tree black, keep-out hatched](runs/15-release-1.1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and packets are in
 [doc/interface.rst](doc/interface.rst), the review findings with the tests
 that cover them are in [doc/design_review.rst](doc/design_review.rst), and
 [doc/integration.rst](doc/integration.rst) has the notes for the top level.
 
-## Release 1.0.1
+## Release 1.1
 
-The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and none
-open in run 12, and `signoff run signoff/bfc.toml --release` on the same
-build gave SIGNOFF PASS with 30 checks passed, its record check finding all
-19 figures of runs/signoff.csv again. Release 1.0.1 is commit
-`243f57c`. It keeps the RTL, the flow's stage scripts and the layout of
-release 1.0 and changes the hand-off views, their check and the power
-results. Run 12 ([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)) is
-`make signoff NUM_CORES=8` in a clean clone at `1fd61b2`, whose stage inputs
-are those of release 1.0. The release commit was pulled into that clone
-during detailed routing, so the views, the own checks and the sign-off at
-its end ran from the release commit; no stage input changed. Every stage repeated run 11
-exactly (the same detailed-route markers, 331,403 um of wire, 587,885 vias
-and layout), `--record` left runs/signoff.csv unchanged, and every own
-check passed. signoff/pending is empty.
+The block is **signed off**: SIGNOFF PASS for bfc with 29 checks passed and
+none open in run 15, and `signoff run signoff/bfc.toml --release` on the same
+build gave SIGNOFF PASS with 30 checks passed. Release 1.1 is commit
+`1f0b403`. Run 15 ([runs/15-release-1.1.rst](runs/15-release-1.1.rst)) is
+`make signoff NUM_CORES=8` in a clean clone at `6ac88b8`. Commit `157f21d`,
+which changes records only, was pulled into the clone during detailed
+routing, so the views, the own checks and the sign-off ran from it, and
+`1f0b403` adds the record that the sign-off's `--record` wrote. Every own
+check passed. The RTL, the netlist and the testbench are those of release
+1.0. The layout changes as follows.
 
-The views of release 1.0.1 (`make views`, build/views) differ from 1.0's as
-follows.
+* Each macro is clocked 100 ps ahead of the registers' mean at SS
+  (`edfc354`), so no hold buffer stands at a macro input (run 11: 2,219).
+* Each weight bank's write gate hangs on the trunk tap that clocks its
+  registers at the merge engine's mean (`55a6f59`).
+* A narrow VSS strap on M9 stands at each core edge, and the rows are
+  trimmed so that every rail lies within 5 um of a via stack of its net
+  (`7401298`). The VSS drop fell from 2.50% to 1.23%.
+* Hold is repaired to 9 ps at the tree and at global route, and the ECO
+  stage repairs the routed block to 1 ps (`7401298`, derived in the
+  specification's Timing budget). Run 15 ended at +1.6 ps, so no routed ECO
+  was needed.
+* The synthesis target is derived as 650 ps. Yosys gives the same netlist as
+  at 700 ps.
+* `clk` is held at the west end of the south edge, and the fences of the
+  merge engine and the collector stay, since a trial without them needed
+  about six times the hold buffers by the repair's own count (run 14).
 
-| view | release 1.0 | release 1.0.1 |
-|---|---|---|
-| LEF obstructions | the whole die on every layer, keep-out included | the die less the keep-out on every layer; in the keep-out only the block's own M8 and M9 straps |
-| Liberty, func | scalar arcs, BUFx4 driving cell on the data inputs | tables by clock and data slew and by load, no driving cell on any port |
-| Liberty, shift | none | bfc_shift_slow.lib and bfc_shift_fast.lib, with `scan_en` arcs |
-| constraints for the top level | none (the block-level files count from an internal register) | bfc_func_parent_{slow,typical,fast}.sdc and the shift ones, budgets from the `clk` pin |
-| constraints as signed off | bfc_func.sdc, bfc_shift.sdc | bfc_func_block.sdc, bfc_shift_block.sdc |
+The targets of release 1.1 against release 1.0 (run 11):
 
-`make check-views` no longer times the block again with the writer's
-method. It times a generated parent, with a kit register on the far side of
-every port, once with each Liberty model and once flat with the block's
-netlist and SPEF, and every port path must agree within 5 ps. It also holds
-the LEF's obstructions to the keep-out and the database.
+| target | limit | release 1.0 | release 1.1 | met |
+|---|---|---|---|---|
+| hold buffers in the final database | 1,500 | 5,428 | 2,280 | no |
+| full load at TT, make power (estimate) | below 30.569 mW | 30.569 mW | 30.480 mW | yes |
+| idle / worst one beam / full load (estimate) | 15% / 60% | 8.3% / 58.5% | 8.2% / 58.6% | yes |
+| flops behind clock gates | 90% | 98.7% | 98.7% | yes |
+| sign-off and own checks on a clean `make signoff` | PASS | PASS | PASS | yes |
+| port registers from the mean, SS / TT / FF | 30 ps | 24.9 / 21.2 / 17.8 ps | 11.8 / 11.8 / 12.4 ps | yes |
+| VSS drop | below 2.50% | 2.50% | 1.23% | yes |
+| hold at FF | no worse than +1.4 ps | +1.4 ps | +1.6 ps | yes |
+| clock-pin slew at TT | no worse than 55.9 ps | 55.9 ps | 59.3 ps | no |
 
-| check-views on the final database of runs 11 and 12 | release 1.0 views | release 1.0.1 views |
-|---|---|---|
-| parent, func at SS / FF, 450 port paths each | FAIL, 568 differences over 5 ps (input hold up to 10.8 ps optimistic, output setup 11.1 ps optimistic at SS) | PASS, largest difference 3.68 / 2.92 ps |
-| parent, shift at SS / FF, 454 port paths each | no model | PASS, largest difference 3.68 / 2.92 ps |
-| LEF obstructions against the keep-out | FAIL on all 13 layers | PASS |
-| LEF and GDS outline and pins | pass | pass (154 pins, 263 shapes) |
+Two targets are missed, and both stay open (signoff/pending, own keys).
+The 2,280 hold buffers are 644 on the merge engine's writes into
+`u_weights`, 289 on scan links and 1,347 on other paths, 401 of them from
+the input ports. The write gate of `u_weff0_a` still clocks its registers
+56 ps after the merge registers that launch into it at FF. The clock-pin
+slew peak is on the input port registers' own clock net, which one BUFx12
+drives over 27 um of the west column. A second driver on that net and the
+write gate on an earlier tap are the next fixes, and neither has been run.
+The mean clock arrival grew from 399.3 to 429.5 ps at SS, and the spread
+(169.0 ps at SS) did not fall.
 
-The one-beam load is now measured with each beam enabled alone. Beam 2
-alone, which reads both weight macros, is the worst at 58.5% of full load
-against the specification's 60% (estimate).
-
-The table gives the figures of run 12 unless it names another source. Timing
-after the tree and at global route is the flow's own (estimated parasitics),
-not the sign-off's.
+The table gives the figures of run 15 unless it names another source. Timing
+after placement and at global route is the flow's own (estimated
+parasitics), not the sign-off's.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -73,30 +83,44 @@ not the sign-off's.
 | bit-exact against the model | every beat | ten runs; also on the routed netlist | sign-off bench, gatesim |
 | coverage, lines and branches | 90% | 100% and 100% | sign-off coverage, in CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +119.0 ps | flow, detailed placement |
-| synthesized / placed cells | about 50,000 placed | 51,658 / 50,771 | sign-off, flow |
+| setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +91.9 ps | flow, detailed placement |
+| synthesized / placed cells | about 50,000 placed | 51,658 / 50,736 | sign-off, flow |
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros | outline at freeze |
 | die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals |
-| SLVT share of logic cells | 25% | 9.21% (5,366 of 58,238) | check-final |
-| global route overflow | 0 | 0 on M1 to M7, 423,622 um | flow |
-| detailed routing | no marker | 0 markers, 331,403 um, 587,885 vias | flow, sign-off routing |
-| setup / hold, func, routed | 0 ps | +46.5 ps SS; +36.5 ps SS, +14.2 ps TT, +1.4 ps FF | sign-off slack |
-| port registers from the mean clock arrival, routed | 30 ps (sign-off 45.2 ps) | 24.9 ps SS, 21.2 ps TT, 17.8 ps FF, 0 of 134 over | sign-off clocks |
-| clock-pin slew at TT, routed | 60 ps | 55.9 ps | sign-off clocks |
-| max slew, routed | 320 ps | 291.3 ps (an SE pin) | sign-off electrical |
-| static IR drop | 3% | 1.44% VDD (10.1 mV), 2.50% VSS (17.5 mV) | sign-off ir |
+| SLVT share of logic cells | 25% | 9.77% (5,381 of 55,053) | check-final |
+| global route overflow | 0 | 0 on M1 to M7, 414,644 um | flow |
+| detailed routing | no marker | 0 markers, 325,309 um, 573,211 vias | flow, sign-off routing |
+| setup / hold, func, routed | 0 ps | +20.8 ps SS; +17.0 ps SS, +10.8 ps TT, +1.6 ps FF | sign-off slack |
+| port registers from the mean clock arrival, routed | 30 ps (sign-off 45.2 ps) | 11.8 ps SS, 11.8 ps TT, 12.4 ps FF, 0 of 134 over | sign-off clocks |
+| clock-pin slew at TT, routed | 60 ps | 59.3 ps | sign-off clocks |
+| max slew, routed | 320 ps | 281.4 ps (an SE pin) | sign-off electrical |
+| static IR drop | 3% | 1.47% VDD (10.3 mV), 1.23% VSS (8.6 mV) | sign-off ir |
 | DRC (sign-off deck, 50 of 247 windows) | no marker | none in a judged rule | sign-off drc |
-| full load at TT, merge at its share of a symbol (estimate) | | 30.569 mW (steady 30.449, merge window 43.625) | make power |
-| idle power / full load at TT (estimate) | 15% | 8.3% (2.547 mW) | make power |
-| one beam / full load at TT, worst of the three (estimate) | 60% | 58.5% (17.881 mW), beam 2 alone | make power |
-| beam 0 alone / beam 1 alone / full load at TT (estimate) | 60% | 49.1% (15.008 mW) / 49.0% (14.980 mW) | make power |
+| full load at TT, merge at its share of a symbol (estimate) | | 30.480 mW | make power |
+| idle power / full load at TT (estimate) | 15% | 8.2% (2.497 mW) | make power |
+| one beam / full load at TT, worst of the three (estimate) | 60% | 58.6% (17.876 mW), beam 2 alone | make power |
+| beam 0 alone / beam 1 alone / full load at TT (estimate) | 60% | 48.4% (14.746 mW) / 48.8% (14.860 mW) | make power |
 | flops behind clock gates | 90% | 98.7%, and 7 of 7 macros | make power |
 | scan shift through eight chains of equal length | every chain flushed | pass, 8 x 1,009 or 1,010 flops, routed netlist | make scan-flush |
-| hold buffers at the tree / global route | (fewer) | 5,343 / 85 | flow |
-| total power in the sign-off's workload at TT (estimate) | | 39.36 mW (Liberty part and 20.0 mW macro allowance) | sign-off power |
+| timing views against flat parent timing, largest difference | 5 ps | 3.70 ps func, 4.47 ps shift (SS) | make check-views |
+| total power in the sign-off's workload at TT (estimate) | | 39.28 mW (Liberty part and 20.0 mW macro allowance) | sign-off power |
 
 Power figures rest on the typical-only SRAM views, so they are estimates, and
-so are slack figures of paths through the macros.
+so are slack figures of paths through the macros. Release 1.1 is rebuilt with
+`git checkout 1f0b403` and `make signoff` in a clean clone.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `243f57c`, signed off in run 12
+([runs/12-release-1.0.1.rst](runs/12-release-1.0.1.rst)), with the layout of
+release 1.0 and new hand-off views: a LEF whose obstructions leave the
+keep-out open but for the block's own M8 and M9 straps, Liberty models with
+tables by clock and data slew and by load and no driving cell on any port,
+shift models with `scan_en` arcs, and constraints for the top level counted
+from the `clk` pin at each corner. `make check-views` times a generated
+parent once with each model and once flat with the block's netlist and SPEF.
+Release 1.1 keeps these views and their check. It is rebuilt with `git
+checkout 243f57c` and `make signoff` in a clean clone.
 
 ## Release 1.0
 
@@ -104,37 +128,8 @@ Release 1.0 is commit `60eee4d`, signed off in run 11
 ([runs/11-closing.rst](runs/11-closing.rst)): `make signoff NUM_CORES=8` in a
 clean clone at `1470255`, then `signoff run signoff/bfc.toml --record` and
 `--release` on the same build at `60eee4d` (SIGNOFF PASS, 29 and 30 checks).
-Its layout is that of release 1.0.1, and so is every figure of the table
-above but the views and the one-beam rows. It is rebuilt with `git checkout
-60eee4d` and `make signoff` in a clean clone.
-
-## Toward release 1.1
-
-The commits after release 1.0.1 change records and documents, and begin the
-work on the clock tree and the hold buffers. From `edfc354` on, the
-clock-tree script clocks each macro 100 ps ahead of the registers' mean at
-SS and, from `55a6f59` on, the weight banks' write registers at the merge
-engine's mean, so the stage inputs of main differ from the release's from
-the clock tree on, and no run has yet built them to GDS (`git checkout
-243f57c` gives release 1.0.1). `make clock-report` measures the tree and the
-hold buffers by class on a final database, and `make hold-movement` how far
-hold moves between the tree and the routed block.
-On run 11 the 5,428 hold buffers were 2,219 at macro inputs, 1,386 on scan
-links, 790 on the merge engine's writes into `u_weights` and 1,033 other,
-together 1.35% of full-load power, while the clock tree drew 16.4%
-(estimates). Hold at FF moved by no more than -4.8 ps between the tree and
-the routed block at 99.9% of the 5,195 endpoints that had less than 20 ps
-after the tree. Trials from run 11's placement
-([runs/13-sram-lead-trial.rst](runs/13-sram-lead-trial.rst)) clocked the
-macros 100 ps ahead of the registers' mean at SS and repaired hold to a 5 ps
-margin: 1,552 hold buffers at the tree and 27 at global route (run 11: 5,343
-and 85). Clocking the weight banks' write registers at the merge engine's
-mean as well brought them to 365 and 19, with no overflow, 3.5% less wire
-and setup +1.7 ps at global route. Both moves are in the clock-tree script
-on main; the 5 ps margin is not (flow/config.mk keeps 15 ps), because hold
-moved by up to 16.7 ps after the tree in run 11 and the ECO stage has no
-post-route margin yet. None of it was routed in detail, and none is in a
-release.
+Its figures are the release 1.0 column above and the run record's. It is
+rebuilt with `git checkout 60eee4d` and `make signoff` in a clean clone.
 
 ## RTL freeze
 
@@ -147,16 +142,34 @@ section Outline).
 
 ## Known weaknesses
 
-Nothing fails. These are the thin margins and the parts that were not
-checked in full.
+The sign-off passes. Two targets of release 1.1 are missed (above), and
+these are the thin margins and the parts that were not checked in full.
 
-* Hold at FF is +1.4 ps, on the scan link from `u_output.out_sym` to
-  `u_cfg.g_gain[14].gain_q[17]`'s scan input, timed in the func mode. Flat
-  timing at a top level can read hold inside a block a few ps worse than the
-  block alone, so the top must time it again.
-* The clock-pin slew at TT is 55.9 ps against 60 ps, and the VSS drop 2.50%
-  against 3%, at the hold buffers of the input register column at the west
-  edge, 6.5 um of M1 rail from the first VSS stack.
+* Hold at FF is +1.6 ps, on the merge engine's write from
+  `u_merge.g_part[4].part_q[11]` into `u_weights.u_weff1_b`'s write data
+  register, timed in the func mode. Flat timing at a top level can read hold
+  inside a block a few ps worse than the block alone, so the top must time it
+  again.
+* Hold moved by up to 12.7 ps between the tree and the routed block in run
+  15, and by 10.8 ps at its 0.1% point, more than the 6.7 ps of run 12 that
+  set the 9 ps repair margin. Run 15 kept +1.6 ps, but a run whose hold falls
+  below the 1 ps post-route margin starts a routed ECO.
+* A routed ECO has not been seen to finish on this block. On run 12's final
+  database one hold buffer took 10.6 minutes of pin access, and the first
+  detailed-route pass stood at 70% after 49.5 minutes when it was cut off
+  (run 14). The chain-end swap of the ECO stage (`44c12a2`) has never been
+  needed, and its trial on run 09's database was stopped in its first
+  routing pass after 55 minutes.
+* The clock-pin slew at TT is 59.3 ps against 60 ps, on the input port
+  registers' clock net, which one BUFx12 (`clkport_input5056`) drives over
+  27 um of the west column. That buffer is also the VSS peak (1.23%).
+* The repair's report of the hold buffers it inserts reads low: 876 at the
+  tree in run 15, where the database then held 2,149 cells named `hold*`.
+  The trials' counts in runs 13 and 14 come from that report. `make
+  clock-report` counts the database.
+* The fences of global placement cost wire (about 7% at global route in
+  the fourth trial of run 14). The two fences were taken out together, and
+  neither was judged alone.
 * The pin placer packs the port pins at the M4 track pitch of 0.096 um in
   places: in run 15's placement the 66 west pins span 18.9 um (38 gaps under
   0.15 um) and the 67 east pins 12.2 um (49), and the south edge has 10 such
@@ -164,21 +177,9 @@ checked in full.
   the project or the sign-off judges pin pitch.
 * drc runs on 50 of the die's 247 windows, as the sign-off draws them. The
   rest of the die was not checked by the deck.
-* The ECO stage's chain-end swap (`44c12a2`) was not needed in run 11. Its
-  trial on run 09's final database moved two ends, and the reroute that
-  followed was stopped in its first pass after 55 minutes, so it is not
-  proven through detailed routing.
-* The fences of global placement cost wire: 423,622 um at global route in run
-  11 against 375,541 um in run 08, which had none.
-* Hold buffers: run 12, like run 11, adds 5,343 at the tree and 85 at
-  global route. By `make clock-report` on run 11's final database, 2,219 sit
-  at macro inputs for the fakeram views' 50 ps hold time, 1,386 on scan
-  links, 790 on the merge engine's writes into `u_weights`, whose write
-  gates are clocked 38.9 ps after the merge registers at FF on average, and
-  1,033 on other paths. The trial of run 13 is not yet in a release.
-* Beam 2 alone draws 58.5% of full load against the specification's 60%,
-  and 2.574 mW of its lead over the other beams is the second weight macro,
-  from the typical-only view (estimate).
+* Beam 2 alone draws 58.6% of full load against the specification's 60%
+  in run 15 (58.5% in run 12), and 2.574 mW of its lead over the other
+  beams is the second weight macro, from the typical-only view (estimate).
 * The parent-level constraints reproduce the block's port setup slack at SS
   within 0.5 ps and its hold within 7.5 ps, since the block-level files were
   read with the BUFx4 on `clk` and so took another reference register. TT
