@@ -8,12 +8,13 @@ sends them east as partial sums, which are added outside the block. The block
 is flat, on one clock ``clk`` at 1105.92 MHz (904.2 ps), with a die of
 187.164 um by 124.740 um.
 
-The figures below come from run 12, which built release 1.0.1 and repeated
-run 11, the closing run of release 1.0, exactly. They are taken from its
-final database (the ECO stage's result, with its SPEF) and from its sign-off
-report, which gave SIGNOFF PASS with 29 checks passed. Where the text names
-run 11, run 12 gave the same figure. ``make integration``
-writes them into build/integration, ``make power`` writes the power table and
+The figures below come from run 15, which built release 1.1 from a clean
+tree. They are taken from its final database (the ECO stage's result, with its
+SPEF) and from its sign-off report, which gave SIGNOFF PASS with 29 checks
+passed. The sign-off ran from a later commit that changes no stage input. A
+figure marked run 11 has no counterpart among run 15's reports and is that of
+release 1.0's closing run. ``make integration`` writes the figures into
+build/integration, ``make power`` writes the power table and
 ``make check-views`` the views figures.
 
 Views
@@ -60,7 +61,7 @@ The LEF's obstructions cover the die less the keep-out on every layer the
 block occupies (LVTN, LVTP, SLVTN, SLVTP and M1 to M9), as two rectangles a
 layer. Inside the keep-out the LEF holds only the block's own M8 and M9
 shapes, taken from the final database and cut at the keep-out's edge: the M8
-straps (two VDD, one VSS) and the M9 straps (five VDD, four VSS). The via pads
+straps (two VDD, one VSS) and the M9 straps (five VDD, five VSS). The via pads
 between them lie within the straps and are left out. The top level can
 therefore place the PLL in the keep-out and cross it on M8 and M9 between the
 straps. Release 1.0's LEF had one obstruction over the whole die on every
@@ -83,7 +84,7 @@ constraints, with these changes:
 * No port has a driving cell. The parent times its own driver into each data
   pin and its own tree into ``clk``. Release 1.0 kept a BUFx4_ASAP7_75t_L on
   the data inputs, which added 7.7 ps to the setup arc of ``in_data[0]`` at
-  SS and made a parent that times its own driver optimistic for hold.
+  SS (run 11) and made a parent that times its own driver optimistic for hold.
 * No port has a load. The pin capacitance and the output tables already hold
   what the parent connects.
 * The clock uncertainty is left out, since the parent applies its own.
@@ -114,14 +115,16 @@ changes, since the data and the clock reach the capturing register through
 different cells. The clock-to-output tables are those of
 ``write_timing_model``, scaled to the block's derated arrival at 5 fF. The
 output transitions are as ``write_timing_model`` wrote them and do not depend
-on the clock slew. On run 11 at SS, each ps of slew at a data pin moves setup
+on the clock slew. On run 15 at SS, each ps of slew at a data pin moves setup
 and hold by about 0.3 ps, and 40 ps of slew at ``clk`` moves every arc by about
 5 ps, so single values at an ideal slew are not enough.
 
 ``bfc_slow.lib`` and ``bfc_shift_slow.lib`` carry the late arrival at the
 outputs, for setup at the parent. ``bfc_fast.lib`` and ``bfc_shift_fast.lib``
 carry the early arrival, for hold. Output hold at SS and output setup at FF
-are therefore not modelled, and neither is TT. The clock tree arcs on ``clk``
+are therefore not modelled, and neither is TT. On run 15 the model differs from
+the flat timing there by up to 78.0 ps (output hold at SS) and 47.0 ps (output
+setup at FF), both at ``out_err``. The clock tree arcs on ``clk``
 (``min_clock_tree_path``, ``max_clock_tree_path``) are as
 ``write_timing_model`` wrote them, at an ideal slew and without derates. Slews
 beyond the table are extrapolated.
@@ -131,9 +134,10 @@ build/flow/check_parent. It holds the block as ``u_bfc`` and one
 DFFHQNx1_ASAP7_75t_L on the far side of every port bit, launching into each
 input and capturing each output. Every register and the block take ``clk``
 from one parent port, which is driven by a BUFx12_ASAP7_75t_L so that ``clk``
-reaches the block with a real slew (89 ps at SS). The parent is timed at SS
-and at FF, each corner in a session of its own, once with the Liberty file
-and once flat with the block's netlist and SPEF (read with ``-path u_bfc``).
+reaches the block with a real slew (89 ps at SS in run 11). The parent is
+timed at SS and at FF, each corner in a session of its own, once with the
+Liberty file and once flat with the block's netlist and SPEF (read with
+``-path u_bfc``).
 The SPEF leaves the parent's register pin off every port net, so each port net
 is written again at the parent level with that pin at the port node. The
 block's derates apply to the parent's registers in both timings and to the
@@ -147,17 +151,19 @@ the block's own shapes there, the LEF must cover each of those shapes with an
 obstruction or a pin, and every layer in use must be covered outside the
 keep-out.
 
-On run 11 the check passed. The LEF and the GDS give the outline of
-187.164 um by 124.740 um and the database's 154 pins in 263 shapes (66 on M4
-west, 67 on M4 east, 19 on M5 south and 111 supply shapes on M9). In the
-keep-out the block has 17 shapes on M8 (3 straps and 14 via pads) and 41 on
-M9 (9 straps, 14 via pads and 18 pin shapes of the straps). The LEF has 2
+On run 15 the check passed. The LEF and the GDS give the outline of
+187.164 um by 124.740 um and the database's 154 pins in 269 shapes (66 on M4
+west, 67 on M4 east, 19 on M5 south and 117 supply shapes on M9). In the
+keep-out the block has 18 shapes on M8 (3 straps and 15 via pads) and 45 on
+M9 (10 straps, 15 via pads and 20 pin shapes of the straps). The LEF has 2
 obstruction rectangles on each of the VT layers and M1 to M7, 5 on M8 (3 of
-them in the keep-out) and 11 on M9 (9 in the keep-out). Release 1.0's LEF
-fails the check on all 13 layers. The
-differences are the model less the flat timing. In the check's parent the
-registers take ``clk`` at the pin, about one insertion delay ahead of the
-block's registers, so the hold slack of the input paths is negative there.
+them in the keep-out) and 12 on M9 (10 in the keep-out). Release 1.0's LEF
+fails the check on all 13 layers (run 11).
+
+The table gives the differences as the model less the flat timing. In the
+check's parent the registers take ``clk`` at the pin, about one insertion delay
+ahead of the block's registers, so the hold slack of the input paths is
+negative there.
 
 .. list-table::
    :header-rows: 1
@@ -171,35 +177,40 @@ block's registers, so the hold slack of the input paths is negative there.
    * - ``bfc_slow.lib``
      - SS
      - 450
-     - +3.68 ps (``in_valid`` hold)
-     - +258.7 / +259.9 ps
-     - -288.9 / -285.4 ps
+     - +3.70 ps (``in_data[6]`` hold, falling)
+     - +196.4 / +197.7 ps
+     - -303.3 / -299.8 ps
    * - ``bfc_fast.lib``
      - FF
      - 450
-     - +2.92 ps (``in_valid`` hold)
-     - +990.4 / +988.8 ps
-     - -196.4 / -193.5 ps
+     - +2.91 ps (``in_data[6]`` hold, falling)
+     - +995.1 / +993.5 ps
+     - -205.1 / -202.3 ps
    * - ``bfc_shift_slow.lib``
      - SS
      - 454
-     - +3.68 ps (``in_valid`` hold)
-     - +9354.5 / +9355.7 ps
-     - -288.9 / -285.4 ps
+     - +4.47 ps (``scan_en`` hold, falling)
+     - +9292.2 / +9293.5 ps
+     - -310.3 / -305.9 ps
    * - ``bfc_shift_fast.lib``
      - FF
      - 454
-     - +2.92 ps (``in_valid`` hold)
-     - +9717.4 / +9715.9 ps
-     - -196.4 / -193.5 ps
+     - +3.32 ps (``scan_en`` hold, falling)
+     - +9753.7 / +9752.1 ps
+     - -205.1 / -202.3 ps
 
-The differences that remain come from the pin capacitance, which the model
-lumps. At SS the parent's register reaches ``in_valid`` 1.6 ps later with the
-model (1.34 fF against an effective 1.20 fF on the wire), and the ``clk``
-wire behind the parent's buffer adds a little more than behind the ideal
-driver the model was measured with. The Liberty files of release 1.0 fail the
-check with 568 differences above 5 ps: input hold up to 10.8 ps optimistic and
-output setup 11.1 ps optimistic at SS, and input hold 5.5 ps optimistic at FF.
+The worst setup paths are at ``out_err`` at SS in both modes, and at
+``rst_n`` (func) and ``scan_en`` (shift) at FF. The worst hold paths are at
+``rst_n`` (func) and ``scan_en`` (shift) at SS, and at ``in_data[29]`` at FF.
+In run 11 the remaining differences were traced to the pin capacitance, which
+the model lumps. There ``in_valid`` hold gave the largest difference, and the
+parent's register reached ``in_valid`` 1.6 ps later at SS with the model
+(1.34 fF against an effective 1.20 fF on the wire), and the ``clk`` wire
+behind the parent's buffer added a little more than behind the ideal driver
+the model was measured with. The Liberty files of
+release 1.0 fail the check with 568 differences above 5 ps (run 11): input
+hold up to 10.8 ps optimistic and output setup 11.1 ps optimistic at SS, and
+input hold 5.5 ps optimistic at FF.
 
 Port budgets
 ============
@@ -238,7 +249,7 @@ has the routed parasitics and one corner loaded. The arrival is added to the
 input delays and taken from the output delays. The clock tree is the same in
 both modes, so one register serves both files of a corner. Each file names
 its register and arrivals in its first lines, and ``make views`` reads every
-file back on the block. All values are in ps (run 11).
+file back on the block. All values are in ps (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -251,40 +262,42 @@ file back on the block. All values are in ps (run 11).
      - shift input, max / min
      - shift output, max / min
    * - SS
-     - 401.6
-     - 428.8 / 374.8
-     - 790.8 / 374.8
-     - -21.8 / -374.8
-     - 4428.8 / 374.8
-     - 3571.2 / -374.8
+     - 413.8
+     - 444.8 / 382.8
+     - 806.8 / 382.8
+     - -37.8 / -382.8
+     - 4444.8 / 382.8
+     - 3555.2 / -382.8
    * - TT
-     - 302.8
-     - 324.4 / 281.3
-     - 686.4 / 281.3
-     - 82.6 / -281.3
-     - 4324.4 / 281.3
-     - 3675.6 / -281.3
+     - 312.1
+     - 334.7 / 289.5
+     - 696.7 / 289.5
+     - 72.3 / -289.5
+     - 4334.7 / 289.5
+     - 3665.3 / -289.5
    * - FF
-     - 246.6
-     - 263.6 / 229.7
-     - 625.6 / 229.7
-     - 143.4 / -229.7
-     - 4263.6 / 229.7
-     - 3736.4 / -229.7
+     - 254.5
+     - 272.9 / 236.2
+     - 634.9 / 236.2
+     - 134.1 / -236.2
+     - 4272.9 / 236.2
+     - 3727.1 / -236.2
 
-The reference registers are ``u_collector.beat_valid`` at SS,
-``g_lane[5].u_lane.u_cmul.im_carry_q[7]`` at TT and
-``g_lane[5].u_lane.u_cmul.im_sum_q[20]`` at FF. The mean differs from the
-tree figures of the Clock section (399.3, 298.2 and 241.0 ps past the root
-buffer) because those were taken behind the block-level files' BUFx4 on
-``clk`` and its slew.
+The reference registers are ``g_lane[5].u_lane.u_cmul.im_two_q[0]`` at SS,
+``g_lane[5].u_lane.u_cmul.re_carry_q[26]`` at TT and
+``g_lane[5].u_lane.u_cmul.re_neg_q[5]`` at FF. Run 15's block-level func
+file counts from the SS register as well, and its block-level shift file from
+``u_collector.beat_data[8]``. The mean differs from the tree figures of the
+Clock section (411.4, 307.4 and 248.7 ps past the root buffer) because those
+were taken behind the block-level files' BUFx4 on ``clk`` and its slew.
 
-Applied to the block at SS with the block's derates, the parent-level func
-file gives the worst port setup slack of the block-level file within 0.5 ps
-(inputs +259.2 against +258.7 ps, outputs +252.5 against +253.0 ps). Hold
-differs by 7.5 ps, better at the inputs (+47.3 against +39.8 ps) and worse at
-the outputs (+86.2 against +93.7 ps), because the block-level file was read
-with the BUFx4 on ``clk`` and took another reference register
+The two kinds of file were compared on the block in run 11 only. Applied to
+the block at SS with the block's derates, the parent-level func file gave the
+worst port setup slack of the block-level file within 0.5 ps (inputs +259.2
+against +258.7 ps, outputs +252.5 against +253.0 ps). Hold differed by
+7.5 ps, better at the inputs (+47.3 against +39.8 ps) and worse at the outputs
+(+86.2 against +93.7 ps), because the block-level file was read with the BUFx4
+on ``clk`` and took another reference register
 (``u_merge.g_beam[1].u_cmul.im_carry_q[19]``, early at 367.3 ps with the
 driver's delay). TT and FF were not compared this way.
 
@@ -298,7 +311,7 @@ the top level's tree brings ``clk`` to the block's pin early by the block's
 insertion delay, so that the block's mean arrival meets the arrival at the
 neighbours' port registers. The table gives the arrivals in ps after the edge
 at the pin, midway between early and late, as the port delays count them, in
-``func`` with the routed parasitics (run 11). Each corner was loaded in a
+``func`` with the routed parasitics (run 15). Each corner was loaded in a
 session of its own.
 
 .. list-table::
@@ -312,50 +325,54 @@ session of its own.
      - latest
      - spread
    * - SS
-     - 18.0
-     - 417.3
-     - 410.4
-     - 392.5
-     - 419.3
-     - 26.8
+     - 18.1
+     - 429.5
+     - 427.9
+     - 417.8
+     - 441.2
+     - 23.4
    * - TT
      - 13.9
-     - 312.1
-     - 309.2
-     - 290.8
-     - 318.9
-     - 28.1
+     - 321.3
+     - 321.8
+     - 313.8
+     - 333.2
+     - 19.4
    * - FF
-     - 11.7
-     - 252.7
-     - 252.3
-     - 234.9
+     - 11.8
+     - 260.5
      - 262.7
-     - 27.8
+     - 255.6
+     - 272.9
+     - 17.3
 
 The first column is the delay of the SDC's driving cell and the pin's wire up
 to the tree's root buffer. The top level's own buffer takes its place, so the
-tree inside the block adds 399.3 ps at SS, 298.2 ps at TT and 241.0 ps at FF
+tree inside the block adds 411.4 ps at SS, 307.4 ps at TT and 248.7 ps at FF
 from the root buffer to the mean.
 
 Port registers are the 134 registers that meet a functional port (``in_*``,
 ``out_*`` and ``rst_n``). The scan ports are left out, since ``scan_en`` is
 held at 0 in ``func``. Every scan chain starts at an input register and ends
 at an output register, so the 16 chain ends are among the 134. The port
-register farthest from the mean is ``u_output.out_err``, clocked 24.9 ps
-before it at SS, 21.2 ps at TT and 17.8 ps at FF (sign-off, run 11). These are
-the sign-off's figures from unrounded arrivals, and they can differ from the
-table by 0.1 ps. The latest port registers are input registers of
-``u_collector.beat_data``, 2.0 ps after the mean at SS, 6.8 ps at TT and
-10.0 ps at FF. Every port
-register is therefore within the target of 30 ps from the mean
+registers lie on both sides of the mean. The output registers of ``u_output``
+are the earliest, ``u_output.out_data[63]`` 11.7 ps before the mean at SS and
+7.5 ps at TT, and ``u_output.out_valid`` 4.9 ps at FF. The input registers of
+``u_collector.beat_data`` are the latest, 11.7 ps after the mean at SS,
+11.9 ps at TT and 12.4 ps at FF. The sign-off gives the port register farthest
+from the mean as ``u_output.out_data[63]``, 11.8 ps before it at SS, and
+``u_collector.beat_data[8]``, 11.8 ps after it at TT and 12.4 ps at FF. These
+are taken from unrounded arrivals and can differ from the table by 0.1 ps.
+Every port register is therefore within the target of 30 ps from the mean
 (*Afognak-BFC specification*, section "Timing budget") at every corner in
-run 11. The sign-off's clocks check allows 45.2 ps, 5% of the period, counts
-the same 134 registers and passed at every corner.
+run 15. The sign-off's clocks check allows 45.2 ps, 5% of the period, counts
+the same 134 registers and passed at every corner. The same check limits the
+clock slew at the register pins to 60 ps at TT, and the worst is 59.3 ps at
+``u_collector.beat_data[8]/CLK``.
 
 The block's own slack is met with these offsets, because its port delays count
 from the mean. The sign-off gives the following worst slack in ``func`` in ps
-(run 11). Paths through the SRAM macros rest on their typical-only views, so
+(run 15). Paths through the SRAM macros rest on their typical-only views, so
 their slack is an estimate.
 
 .. list-table::
@@ -367,26 +384,30 @@ their slack is an estimate.
      - output setup
      - output hold
    * - SS
-     - +46.5
-     - +36.5
-     - +269.2
-     - +71.5
+     - +20.8
+     - +17.0
+     - +222.7
+     - +78.5
    * - TT
-     - +265.2
-     - +14.2
-     - +337.0
-     - +45.3
+     - +257.2
+     - +10.8
+     - +296.9
+     - +53.1
    * - FF
-     - +368.4
-     - +1.4
-     - +374.1
-     - +29.5
+     - +363.9
+     - +1.6
+     - +340.8
+     - +38.9
 
-The worst setup path at SS runs from ``u_collector.beat_sym`` to the enable of
-the clock gate ``u_raw1.u_request.u_request_gate.u_icg``. Hold at FF inside the
-block has +1.4 ps on a scan link, from ``u_output.out_sym`` to
-``u_cfg.g_gain[14].gain_q[17]/SI`` (sign-off, run 11), so a top-level flat
-analysis, which can read internal hold a few ps worse, should recheck it.
+The worst setup path at SS runs inside a lane, from
+``g_lane[5].u_lane.u_cmul.re_one_q[4]`` to
+``g_lane[5].u_lane.u_cmul.re_carry_q[16]/D``. The worst hold at SS is a scan
+link, from ``u_weights.u_weff0_a.u_request.wdata_q[35]`` to
+``u_weights.beam2_q[24]/SI``. Hold at TT and FF is worst on the write from the
+merge engine into the weights, from ``u_merge.g_part[4].part_q[11]`` to
+``u_weights.u_weff1_b.u_request.wdata_q[11]/D``, with +1.6 ps at FF. A
+top-level flat analysis, which can read internal hold a few ps worse, should
+recheck it.
 
 Reset
 =====
@@ -423,7 +444,7 @@ each stage inverts, and a chain of even length gives its input back
 uninverted. No inverter lies on a chain. The buffers on a chain are hold
 buffers and the port buffers. Each chain starts at an input register
 (``u_collector.beat_data``) and ends at an output register
-(``u_output.out_data``). The table gives run 11's chains.
+(``u_output.out_data``). The table gives run 15's chains.
 
 .. list-table::
    :header-rows: 1
@@ -434,42 +455,42 @@ buffers and the port buffers. Each chain starts at an input register
      - ``scan_out[k]`` against ``scan_in[k]``
    * - 0
      - 1,010
-     - 196
+     - 28
      - not inverted
    * - 1
      - 1,010
-     - 147
+     - 55
      - not inverted
    * - 2
      - 1,010
-     - 163
+     - 48
      - not inverted
    * - 3
      - 1,009
-     - 291
+     - 42
      - inverted
    * - 4
      - 1,009
-     - 394
+     - 33
      - inverted
    * - 5
      - 1,009
-     - 349
+     - 71
      - inverted
    * - 6
      - 1,009
-     - 175
+     - 43
      - inverted
    * - 7
      - 1,009
-     - 81
+     - 31
      - inverted
 
-The chains were traced from each ``scan_in[k]`` through buffers and inverters
-to the next scan input, and the scan flush of run 11 shifted 200 pattern bits
-through all eight chains on the final netlist. Shift timing at 10 ns, with
-constraints/bfc_shift.sdc and the routed parasitics, gives the following slack
-in ps (run 11).
+The chains were traced on run 15's final database from each ``scan_in[k]``
+through buffers and inverters to the next scan input. The scan flush, which
+shifted 200 pattern bits through all eight chains on the final netlist, is
+run 11's. Shift timing at 10 ns, with constraints/bfc_shift.sdc and the routed
+parasitics, gives the following slack in ps (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -479,24 +500,28 @@ in ps (run 11).
      - TT setup / hold
      - FF setup / hold
    * - register to scan input
-     - 9,616.2 / 36.5
-     - 9,714.5 / 14.2
-     - 9,764.9 / 1.4
+     - 9,612.6 / 17.0
+     - 9,713.7 / 11.4
+     - 9,771.6 / 3.9
    * - from ``scan_in``
-     - 5,741.2 / 50.5
-     - 5,810.9 / 23.0
-     - 5,851.9 / 9.6
+     - 5,742.4 / 51.9
+     - 5,811.7 / 27.6
+     - 5,849.7 / 14.7
    * - to ``scan_out``
-     - 5,847.0 / 86.5
-     - 5,888.2 / 59.8
-     - 5,909.9 / 42.3
+     - 5,857.9 / 89.3
+     - 5,892.6 / 60.8
+     - 5,911.8 / 44.7
    * - every path in ``shift``
-     - 5,691.0 / 36.5
-     - 5,777.0 / 14.2
-     - 5,826.2 / 1.4
+     - 5,688.0 / 17.0
+     - 5,773.7 / 10.8
+     - 5,821.7 / 1.6
 
-The worst hold link at TT and FF ends at ``u_cfg.g_gain[14].gain_q[17]/SI``,
-the same link as in ``func``.
+The worst hold link at SS ends at ``u_weights.beam2_q[24]/SI``, the same link
+as in ``func``, and at TT and FF it ends at
+``g_lane[5].u_lane.u_cmul.im_carry_q[13]/SI``. Over every path in ``shift``,
+hold at TT and FF is worst at ``u_weights.u_weff1_b.u_request.wdata_q[11]/D``,
+as in ``func``, and setup is worst at ``u_collector.beat_sym/D`` at every
+corner.
 
 The kit's clock gate carries a condition on its clock arc that leaves every
 gated register without a clocked check in OpenSTA once ``scan_en`` is held at
@@ -510,7 +535,7 @@ Keep-out
 ========
 
 The northeast corner, 25% of the width by 30% of the height, is kept free for
-the ADC sampling-clock PLL. The database holds it as follows (run 11). No
+the ADC sampling-clock PLL. The database holds it as follows (run 15). No
 cell and no signal wire of the block lies in it.
 
 .. list-table::
@@ -521,14 +546,15 @@ cell and no signal wire of the block lies in it.
    * - box
      - x 140.346 to 187.164 um, y 87.210 to 124.740 um (46.818 um by 37.530 um)
    * - placement blockage
-     - hard, over the whole box, and no rows
+     - hard, over the whole box, and no rows in run 11
    * - routing blockages
      - M1 to M7, over the whole box
    * - block wiring over it
-     - the block's own straps: five VDD and four VSS on M9, two VDD and one VSS on M8
+     - the block's own straps: five VDD and five VSS on M9, two VDD and one VSS on M8
 
 The top level may route over the keep-out on M8 and M9 only, and must keep
-clear of the block's straps there.
+clear of the block's straps there. One of the five VSS straps in it is the
+narrow edge strap at x 184.76 to 185.08 um.
 
 Power grid
 ==========
@@ -536,7 +562,7 @@ Power grid
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, each over the
 full height of the die. The straps are joined to M8, through via stacks to the
 cells' M1 rails, and from above to the macros' M4 stripes. No supply wiring is
-added on M2 to M7. The table gives run 11's grid.
+added on M2 to M7. The table gives run 15's grid.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +585,12 @@ added on M2 to M7. The table gives run 11's grid.
      - 1.2 um
      - 10 um
      - centres at x = 8.08 + 10 k um
+   * - M9
+     - VSS
+     - 2 vertical straps at the core edges, the block's pins
+     - 0.32 um
+     - 6.84 um to the next VSS strap
+     - x 1.08 to 1.40 um and 184.76 to 185.08 um
    * - M8
      - VDD, VSS
      - six horizontal straps each, the upper two in pieces beside the macros
@@ -572,9 +604,9 @@ added on M2 to M7. The table gives run 11's grid.
      - 0.54 um
      - every row
 
-The sign-off's ir check found the following static drop (run 11). It fed each
-net over its M9 pin shapes (57 for VDD, 54 for VSS: each strap over its whole
-length and its two ends), held ideal, at the 39.4 mW of the sign-off's
+The sign-off's ir check found the following static drop (run 15). It fed each
+net over its M9 pin shapes (57 for VDD, 60 for VSS: each strap over its whole
+length and its two ends), held ideal, at the 39.3 mW of the sign-off's
 workload at TT, 0.7 V. That power includes 24.1 mW for the macros, which the
 check takes from their typical-only views and the specification's 3 mW for
 each ``fakeram7_128x64`` and ``fakeram_256x64`` and 2 mW for the
@@ -589,28 +621,29 @@ each ``fakeram7_128x64`` and ``fakeram_256x64`` and 2 mW for the
      - worst at
      - left for the chip's grid of 3% (21 mV)
    * - VDD
-     - 1.44% (10.1 mV)
-     - 0.53 mV
-     - ``clkport_input5084`` at (5.562, 23.490)
-     - 1.56% (10.9 mV)
+     - 1.47% (10.30 mV)
+     - 0.52 mV
+     - ``delaybuf_94_clk`` at (27.756, 91.530)
+     - 1.53% (10.7 mV)
    * - VSS
-     - 2.50% (17.5 mV)
-     - 0.55 mV
-     - ``hold9584`` at (1.323, 23.220)
-     - 0.50% (3.5 mV)
+     - 1.23% (8.62 mV)
+     - 0.50 mV
+     - ``clkport_input5056`` at (5.562, 19.440)
+     - 1.77% (12.4 mV)
 
-Both worst points lie at the west edge near y = 23 um, in the input port
-column. The specification allows 3% static drop per rail in all. Because the
-block's figure assumes an ideal voltage along every M9 strap, the chip's grid
-must hold each strap within the rest of the budget along its whole length,
-and the drop from the chip's supply to the straps counts against it. VSS is
-the tight rail, with 0.50% (3.5 mV) left for the chip's grid.
+The VDD peak lies inside the core, about 28 um from the west edge at
+y = 91.5 um. The VSS peak lies at the west edge near y = 19 um, in the input
+port column. The specification allows 3% static drop per rail in all. Because
+the block's figure assumes an ideal voltage along every M9 strap, the chip's
+grid must hold each strap within the rest of the budget along its whole
+length, and the drop from the chip's supply to the straps counts against it.
+VDD is the tighter rail, with 1.53% (10.7 mV) left for the chip's grid.
 
 Power
 =====
 
 ``make power`` gives the block's power at TT, 0.7 V, 25 C on the final
-netlist with its SPEF (run 11). The SRAM macros have typical-only views, so
+netlist with its SPEF (run 15). The SRAM macros have typical-only views, so
 every figure here is an estimate.
 
 Each workload is measured in a steady window and, where the run has one, in a
@@ -624,8 +657,8 @@ The one-beam load is measured with each beam enabled alone
 reads only macro ``_a`` of the active weight bank and beam 1 alone only macro
 ``_b``. Beam 2 alone reads both, because its weights fill the spare bytes of
 both macros, so it draws the most, and the highest of the three is held to
-the specification's 60%. Beam 2 alone meets it with 1.5 points to spare, and
-2.574 mW of the 2.873 mW that it adds over beam 0 alone is the second weight
+the specification's 60%. Beam 2 alone meets it with 1.4 points to spare, and
+2.574 mW of the 3.130 mW that it adds over beam 0 alone is the second weight
 macro, whose figure rests on the typical-only view.
 
 An unnamed cell belongs to a unit when every named cell (register, clock gate,
@@ -644,89 +677,89 @@ is every buffer, inverter and clock gate driven from ``clk`` through the same.
      - beam 1 alone
      - beam 2 alone
    * - total
-     - 30.569
-     - 2.547
-     - 15.008
-     - 14.980
-     - 17.881
+     - 30.480
+     - 2.497
+     - 14.746
+     - 14.860
+     - 17.876
    * - internal
-     - 20.122 (65.8%)
-     - 0.994 (39.0%)
-     - 9.662 (64.4%)
-     - 9.651 (64.4%)
-     - 12.338 (69.0%)
+     - 20.033 (65.7%)
+     - 0.939 (37.6%)
+     - 9.520 (64.6%)
+     - 9.560 (64.3%)
+     - 12.282 (68.7%)
    * - switching
-     - 9.387 (30.7%)
-     - 0.443 (17.4%)
-     - 4.258 (28.4%)
-     - 4.241 (28.3%)
-     - 4.454 (24.9%)
+     - 9.391 (30.8%)
+     - 0.451 (18.1%)
+     - 4.141 (28.1%)
+     - 4.215 (28.4%)
+     - 4.508 (25.2%)
    * - leakage
-     - 1.060 (3.5%)
-     - 1.110 (43.6%)
-     - 1.088 (7.2%)
-     - 1.088 (7.3%)
-     - 1.089 (6.1%)
+     - 1.057 (3.5%)
+     - 1.106 (44.3%)
+     - 1.085 (7.4%)
+     - 1.084 (7.3%)
+     - 1.085 (6.1%)
    * - clock tree
-     - 5.007 (16.4%)
-     - 1.291 (50.7%)
-     - 2.828 (18.8%)
-     - 2.815 (18.8%)
-     - 2.977 (16.7%)
+     - 4.993 (16.4%)
+     - 1.243 (49.8%)
+     - 2.734 (18.5%)
+     - 2.754 (18.5%)
+     - 2.975 (16.6%)
    * - macros
-     - 6.338 (20.7%)
-     - 0.902 (35.4%)
-     - 3.764 (25.1%)
-     - 3.764 (25.1%)
-     - 6.338 (35.4%)
+     - 6.338 (20.8%)
+     - 0.902 (36.1%)
+     - 3.764 (25.5%)
+     - 3.764 (25.3%)
+     - 6.338 (35.5%)
    * - collector
-     - 1.247 (4.1%)
-     - 0.106 (4.1%)
-     - 1.250 (8.3%)
-     - 1.250 (8.3%)
-     - 1.251 (7.0%)
+     - 1.230 (4.0%)
+     - 0.105 (4.2%)
+     - 1.234 (8.4%)
+     - 1.234 (8.3%)
+     - 1.235 (6.9%)
    * - lanes
-     - 15.777 (51.6%)
+     - 15.702 (51.5%)
      - 0.096 (3.8%)
-     - 5.615 (37.4%)
-     - 5.711 (38.1%)
-     - 5.796 (32.4%)
+     - 5.510 (37.4%)
+     - 5.686 (38.3%)
+     - 5.776 (32.3%)
    * - merge engine
-     - 0.148 (0.5%)
-     - 0.069 (2.7%)
-     - 0.147 (1.0%)
-     - 0.148 (1.0%)
-     - 0.147 (0.8%)
+     - 0.150 (0.5%)
+     - 0.068 (2.7%)
+     - 0.151 (1.0%)
+     - 0.151 (1.0%)
+     - 0.150 (0.8%)
    * - weights
-     - 0.410 (1.3%)
-     - 0.011 (0.4%)
-     - 0.198 (1.3%)
-     - 0.186 (1.2%)
-     - 0.226 (1.3%)
+     - 0.443 (1.5%)
+     - 0.010 (0.4%)
+     - 0.224 (1.5%)
+     - 0.190 (1.3%)
+     - 0.236 (1.3%)
    * - configuration
-     - 0.085 (0.3%)
+     - 0.095 (0.3%)
      - 0.004 (0.2%)
-     - 0.086 (0.6%)
-     - 0.086 (0.6%)
-     - 0.086 (0.5%)
+     - 0.096 (0.6%)
+     - 0.095 (0.6%)
+     - 0.096 (0.5%)
    * - control
-     - 0.227 (0.7%)
+     - 0.219 (0.7%)
      - 0.028 (1.1%)
-     - 0.196 (1.3%)
-     - 0.197 (1.3%)
-     - 0.200 (1.1%)
+     - 0.192 (1.3%)
+     - 0.192 (1.3%)
+     - 0.192 (1.1%)
    * - output
-     - 0.740 (2.4%)
+     - 0.759 (2.5%)
      - 0.023 (0.9%)
-     - 0.351 (2.3%)
-     - 0.260 (1.7%)
-     - 0.298 (1.7%)
+     - 0.308 (2.1%)
+     - 0.267 (1.8%)
+     - 0.351 (2.0%)
    * - shared
-     - 0.590 (1.9%)
+     - 0.551 (1.8%)
      - 0.017 (0.7%)
-     - 0.574 (3.8%)
-     - 0.564 (3.8%)
-     - 0.561 (3.1%)
+     - 0.536 (3.6%)
+     - 0.528 (3.6%)
+     - 0.527 (2.9%)
 
 .. list-table::
    :header-rows: 1
@@ -790,23 +823,23 @@ is every buffer, inverter and clock gate driven from ``clk`` through the same.
      - result
    * - idle / full load
      - 15%
-     - 8.3% (2.547 of 30.569 mW)
+     - 8.2% (2.497 of 30.480 mW)
      - pass
    * - beam 0 alone / full load
      - 60%
-     - 49.1% (15.008 of 30.569 mW)
+     - 48.4% (14.746 of 30.480 mW)
      - pass
    * - beam 1 alone / full load
      - 60%
-     - 49.0% (14.980 of 30.569 mW)
+     - 48.8% (14.860 of 30.480 mW)
      - pass
    * - beam 2 alone / full load
      - 60%
-     - 58.5% (17.881 of 30.569 mW)
+     - 58.6% (17.876 of 30.480 mW)
      - pass
    * - worst one beam (beam 2 alone) / full load
      - 60%
-     - 58.5% (17.881 of 30.569 mW)
+     - 58.6% (17.876 of 30.480 mW)
      - pass
    * - flops behind a clock gate
      - 90%
@@ -820,15 +853,15 @@ is every buffer, inverter and clock gate driven from ``clk`` through the same.
 ``make power`` writes the figures of each window beside these in
 build/power/routed/power.rst.
 
-The sign-off's power check gives 39.36 mW on the workload test (run 11). It
+The sign-off's power check gives 39.28 mW on the workload test (run 15). It
 adds 20.0 mW for the seven macros, from the specification's figures, to
-19.36 mW of Liberty power, and its activity covers the whole workload run from
+19.28 mW of Liberty power, and its activity covers the whole workload run from
 reset on. Of the 5,565 cycles of that run, 3,456 (62.1%) come before the first
 frame with beams on, while the configuration loads, and 1,416 of the other
 2,109 (67.1%) lie in 4 merge windows, against 0.91% of a real symbol.
 Weighting the windows by these shares, with the idle window standing in
-for the configuration load, gives about 16.5 mW of Liberty power for that run.
+for the configuration load, gives about 16.4 mW of Liberty power for that run.
 This is a rough check only, since the configuration load also runs the
 collector, the decoder and the first merge, and it falls 2.9 mW short of the
-sign-off's 19.36 mW. With the sign-off's macro allowance the full load above
-would be 50.569 mW.
+sign-off's 19.28 mW. With the sign-off's macro allowance the full load above
+would be 50.480 mW.
