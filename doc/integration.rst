@@ -246,8 +246,7 @@ block-level files count each port delay from the register nearest the mean
 its early arrival for the min delays. The parent-level files take the same
 two arrivals of the register nearest the mean in the writing session, which
 has the routed parasitics and one corner loaded. The arrival is added to the
-input delays and taken from the output delays. The clock tree is the same in
-both modes, so one register serves both files of a corner. Each file names
+input delays and taken from the output delays. Each file names
 its register and arrivals in its first lines, and ``make views`` reads every
 file back on the block. All values are in ps (run 15).
 
@@ -286,8 +285,10 @@ file back on the block. All values are in ps (run 15).
 The reference registers are ``g_lane[5].u_lane.u_cmul.im_two_q[0]`` at SS,
 ``g_lane[5].u_lane.u_cmul.re_carry_q[26]`` at TT and
 ``g_lane[5].u_lane.u_cmul.re_neg_q[5]`` at FF. Run 15's block-level func
-file counts from the SS register as well, and its block-level shift file from
-``u_collector.beat_data[8]``. The mean differs from the tree figures of the
+file counts from the SS register as well, but its block-level shift file
+counts from ``u_collector.beat_data[8]``, a port register about 12 ps after
+the mean, although the tree is the same in both modes. The cause was not
+traced. Against the shift budgets of 4 ns it is small. The mean differs from the tree figures of the
 Clock section (411.4, 307.4 and 248.7 ps past the root buffer) because those
 were taken behind the block-level files' BUFx4 on ``clk`` and its slew.
 
@@ -487,9 +488,9 @@ buffers and the port buffers. Each chain starts at an input register
      - inverted
 
 The chains were traced on run 15's final database from each ``scan_in[k]``
-through buffers and inverters to the next scan input. The scan flush, which
-shifted 200 pattern bits through all eight chains on the final netlist, is
-run 11's. Shift timing at 10 ns, with constraints/bfc_shift.sdc and the routed
+through buffers and inverters to the next scan input. The scan flush
+shifted 200 pattern bits through all eight chains of run 15's final netlist
+and passed. Shift timing at 10 ns, with constraints/bfc_shift.sdc and the routed
 parasitics, gives the following slack in ps (run 15).
 
 .. list-table::
@@ -546,7 +547,7 @@ cell and no signal wire of the block lies in it.
    * - box
      - x 140.346 to 187.164 um, y 87.210 to 124.740 um (46.818 um by 37.530 um)
    * - placement blockage
-     - hard, over the whole box, and no rows in run 11
+     - hard, over the whole box, and no rows (check-final, run 15)
    * - routing blockages
      - M1 to M7, over the whole box
    * - block wiring over it
