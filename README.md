@@ -64,10 +64,12 @@ Two targets are missed, and both stay open (signoff/pending, own keys).
 The 2,280 hold buffers are 644 on the merge engine's writes into
 `u_weights`, 289 on scan links and 1,347 on other paths, 401 of them from
 the input ports. The write gate of `u_weff0_a` still clocks its registers
-56 ps after the merge registers that launch into it at FF. The clock-pin
-slew peak is on the input port registers' own clock net, which one BUFx12
-drives over 27 um of the west column. A second driver on that net and the
-write gate on an earlier tap are the next fixes, and neither has been run.
+56 ps after the merge registers that launch into it at FF. The tree script
+hangs each write gate on the tap whose arrival meets its target, wherever
+that tap lies, and so hung `u_weff0_a`'s gate on a tap 185 um away, whose
+wire the target left out. The clock-pin slew peak is on the input port
+registers' own clock net, which one BUFx12 drives over 27 um of the west
+column.
 The mean clock arrival grew from 399.3 to 429.5 ps at SS, and the spread
 (169.0 ps at SS) did not fall.
 
