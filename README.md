@@ -31,8 +31,9 @@ check passed. The RTL, the netlist and the testbench are those of release
 
 * Each macro is clocked 100 ps ahead of the registers' mean at SS
   (`edfc354`), so no hold buffer stands at a macro input (run 11: 2,219).
-* Each weight bank's write gate hangs on the trunk tap that clocks its
-  registers at the merge engine's mean (`55a6f59`).
+* Each weight bank's write gate hangs on a trunk tap chosen to clock its
+  registers at the merge engine's mean (`55a6f59`). They ended 15 to 70 ps
+  after that mean at SS, for the reason given below.
 * A narrow VSS strap on M9 stands at each core edge, and the rows are
   trimmed so that every rail lies within 5 um of a via stack of its net
   (`7401298`). The VSS drop fell from 2.50% to 1.23%.
@@ -69,8 +70,7 @@ hangs each write gate on the tap whose arrival meets its target, wherever
 that tap lies, and so hung `u_weff0_a`'s gate on a tap 185 um away, whose
 wire the target left out. The clock-pin slew peak is on the input port
 registers' own clock net, which one BUFx12 drives over 27 um of the west
-column.
-The mean clock arrival grew from 399.3 to 429.5 ps at SS, and the spread
+column. The mean clock arrival grew from 399.3 to 429.5 ps at SS, and the spread
 (169.0 ps at SS) did not fall.
 
 The table gives the figures of run 15 unless it names another source. Timing
