@@ -547,9 +547,15 @@ weight banks' write gates then move to the trunk tap that clocks their
 registers at the merge engine's mean arrival. On the tree builder's trunk
 they passed seven to nine balancing buffers and clocked the write registers
 38.9 ps after the merge registers that load them at FF (run 11), which took
-790 hold buffers. The ungated port registers of each side
-stand in their column at the pins and get one leaf buffer of their own
-(``clkport_input``, ``clkport_output``) beside them. Its input is tried on the
+790 hold buffers. The tap is chosen by the registers' arrival as measured
+after each of the twelve taps nearest the target by arrival is tried, since
+a tap chosen by its own arrival can lie far from the gate (185 um in run 15,
+whose write registers then clocked up to 70 ps after the merge engine's
+mean). The ungated port registers of each side stand in their column at the
+pins and get a leaf buffer of their own (``clkport_input``,
+``clkport_output``) beside them, one for each half of a column longer than
+15 um, since one BUFx12 over the 27 um input column gave 59.3 ps of
+clock-pin slew at TT (run 15). Each buffer's input is tried on the
 twelve trunk taps within 120 um whose arrival lies nearest the one that puts
 the group at the mean, and stays on the tap that brings the group nearest the
 mean at both the slow and the fast corner. Each other gate, leaf buffer or

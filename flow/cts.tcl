@@ -300,9 +300,36 @@ foreach gate [$block getInsts] {
     puts "clock tree: $gate_name drives no register, stays"
     continue
   }
-  set target [expr {[late_arrival $gate_name/CLK] - ([mean_late $registers] - $merge_mean)}]
-  set moved [hang [$gate findITerm CLK] $target $taps 0]
-  puts "clock tree: $gate_name, [llength $registers] registers, [expr {$moved ne "" ? "on $moved" : "stays"}]"
+  # the tap's arrival leaves out the wire from a far tap to the gate: in run 15 the gates hung within
+  # 4.3 ps of their targets, but their registers ended 15 to 70 ps after the merge engine's mean at
+  # the slow corner. The twelve taps nearest the target by arrival are tried in turn, and the one
+  # that puts the registers nearest the merge engine's mean, as measured, is kept
+  set input [$gate findITerm CLK]
+  set before [expr {[mean_late $registers] - $merge_mean}]
+  set target [expr {[late_arrival $gate_name/CLK] - $before}]
+  set ranked {}
+  foreach tap $taps {
+    lappend ranked [list [expr {abs([lindex $tap 1] - $target)}] [lindex $tap 2]]
+  }
+  set best [list [expr {abs($before)}] [$input getNet] $before]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
+    set tap_net [lindex $entry 1]
+    if {$tap_net eq [$input getNet]} {
+      continue
+    }
+    $input disconnect
+    $input connect $tap_net
+    estimate_parasitics -placement
+    set offset [expr {[mean_late $registers] - [mean_late $merge_clocks]}]
+    if {abs($offset) < [lindex $best 0]} {
+      set best [list [expr {abs($offset)}] $tap_net $offset]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "clock tree: %s, %d registers %.1f ps from the merge engine's mean, on %s, now %.1f ps" $gate_name \
+    [llength $registers] $before [[lindex $best 1] getName] [lindex $best 2]]
 }
 
 # hangs a gate's, buffer's or register's clock input on a tap that brings its port registers nearer
@@ -410,13 +437,32 @@ proc hang_side {name cells taps} {
     }
   }
   estimate_parasitics -placement
-  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
+
+  # a column over 15 um long is split between two buffers: one BUFx12 over the 67 input port
+  # registers (27 um) gave 59.3 ps of clock-pin slew at TT in run 15
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] 1]}]]
+  set span [expr {([lindex $sorted end 1] - [lindex $sorted 0 1]) / double($dbu)}]
+  if {$span > 15.0} {
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list south [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] \
+      north [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]
+  } else {
+    set parts [list "" $iterms]
+  }
   set width [expr {[[[ord::get_db] findMaster BUFx12_ASAP7_75t_L] getWidth] / double($dbu)}]
-  set centre_x [between_straps $block $centre_x $width]
-  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_L \
-    -location [list $centre_x $centre_y] -buffer_name clkport_$name -net_name clkportnet_$name
-  set buffer [driver_of [[lindex $iterms 0] getNet]]
-  best_tap [$buffer findITerm A] $pins $taps
+  foreach {part members} $parts {
+    set suffix [expr {$part eq "" ? $name : "${name}_$part"}]
+    set pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/CLK}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set part_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    set part_x [between_straps $block $centre_x $width]
+    estimate_parasitics -placement
+    insert_buffer -net [get_nets [[[lindex $members 0] getNet] getName]] -load_pins $pins \
+      -buffer_cell BUFx12_ASAP7_75t_L -location [list $part_x $part_y] -buffer_name clkport_$suffix \
+      -net_name clkportnet_$suffix
+    set buffer [driver_of [[lindex $members 0] getNet]]
+    best_tap [$buffer findITerm A] $pins $taps
+  }
 }
 
 set inputs [get_ports {in_valid in_sym in_data* rst_n}]
