@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Release 1.1: macros clocked ahead, edge straps, 9 ps margin
-==========================================================
+===========================================================
 
 ``make signoff NUM_CORES=8`` in a clean clone at ``6ac88b8``, with the RTL
 and netlist of release 1.0 and the flow changes made since: each macro

@@ -190,3 +190,13 @@ without taps.
      - 0 router markers; 0 in the sign-off's routing check; no deck marker in a judged rule
      - 50,736 placed, 2,280 hold buffers in the final database
      - 8,668 cells, routed (sign-off)
+   * - `16 <16-tree-trials.rst>`_ write gates by measured arrival, split port column (trial 16); macros from their launching registers (trial 17)
+     - 57e0306
+     - global route, from run 15's inputs
+     - +8.8 (flow, trial 16)
+     - 0
+     - +8.7 slow, +9.0 fast (flow, trial 16)
+     - 0
+     - not run
+     - 2,348 hold buffers in the database (trial 17: 3,575)
+     - not recorded

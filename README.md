@@ -71,7 +71,9 @@ that tap lies, and so hung `u_weff0_a`'s gate on a tap 185 um away, whose
 wire the target left out. The clock-pin slew peak is on the input port
 registers' own clock net, which one BUFx12 drives over 27 um of the west
 column. The mean clock arrival grew from 399.3 to 429.5 ps at SS, and the spread
-(169.0 ps at SS) did not fall.
+(169.0 ps at SS) did not fall. Two trials after the release, judged at
+global route, mended the slew and the write gates' taps but not the count
+(section After release 1.1).
 
 The table gives the figures of run 15 unless it names another source. Timing
 after placement and at global route is the flow's own (estimated
@@ -132,6 +134,22 @@ clean clone at `1470255`, then `signoff run signoff/bfc.toml --record` and
 `--release` on the same build at `60eee4d` (SIGNOFF PASS, 29 and 30 checks).
 Its figures are the release 1.0 column above and the run record's. It is
 rebuilt with `git checkout 60eee4d` and `make signoff` in a clean clone.
+
+## After release 1.1
+
+Main differs from release 1.1 in the clock-tree script (`flow/cts.tcl`),
+so its stage inputs differ from the release's from the clock tree on, and
+no run has routed them. Each weight bank's write gate now takes the tap that
+puts its registers nearest the merge engine's mean as measured, and a port
+column longer than 15 um gets two leaf buffers. Judged at global route from
+run 15's placement (trial 16 of
+[runs/16-tree-trials.rst](runs/16-tree-trials.rst)), the clock-pin slew at
+the slowest corner fell from 71.5 to 62.3 ps and setup rose from +2.4 to
++8.8 ps, but the database held 2,348 hold buffers against run 15's 2,280,
+because the buffers moved from the write registers into the weight macros'
+inputs. Trial 17, which clocked each macro from the mean of its launching
+registers, gave 3,575 and was not kept. `git checkout 1f0b403` gives
+release 1.1.
 
 ## RTL freeze
 
