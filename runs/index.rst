@@ -200,3 +200,13 @@ without taps.
      - not run
      - 2,348 hold buffers in the database (trial 17: 3,575)
      - not recorded
+   * - `17 <17-size-check.rst>`_ sign-off size check against 50,000 planned cells
+     - 57e0306
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 51,658 synthesized, 48,739 against the bar of 75,000
+     - not recorded

@@ -88,7 +88,7 @@ parasitics), not the sign-off's.
 | coverage, lines and branches | 90% | 100% and 100% | sign-off coverage, in CI |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
 | setup slack at SS, placed, ideal clock, func | no worse than -45 ps | +91.9 ps | flow, detailed placement |
-| synthesized / placed cells | about 50,000 placed | 51,658 / 50,736 | sign-off, flow |
+| synthesized / placed cells | about 50,000 placed (sign-off size bar 75,000 logic cells) | 51,658 / 50,736; 48,739 logic cells against the bar (run 17) | sign-off, flow |
 | starting utilization, core less keep-out | 54% | 54.03% cells and macros | outline at freeze |
 | die | 1.5:1 | 187.164 x 124.740 um, 23,346.8 um2 | sign-off goals |
 | SLVT share of logic cells | 25% | 9.77% (5,381 of 55,053) | check-final |
