@@ -83,8 +83,9 @@ with the reference model.
        arbitrary count and was reported as misaligned in eight start-ups of
        nine.
      - low
-     - A marker while not aligned aligns without error. A realigning marker
-       raises an error only when it drops a valid beat.
+     - A marker while not aligned aligns with no alignment error. A
+       realigning marker raises an alignment error only when it drops a valid
+       beat.
      - ``test=errors`` with the exact pulses, and no pulse in
        ``test=workload``, ``test=idle`` and ``test=one_beam``
    * - R7

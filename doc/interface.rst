@@ -340,23 +340,25 @@ in *Afognak-BFC specification*, section "Frame alignment".
      - outcome of a marker
    * - clear
      - any
-     - Sets ``aligned`` without error. The marker is slot 0 of a new frame.
+     - Sets ``aligned``, with no alignment error. The marker is slot 0 of a
+       new frame.
    * - set
      - 0
      - Ordinary slot 0 of the next frame.
    * - set
      - 1 to 7
      - Realigns. The partial frame (slots 0 to count-1) is dropped, with an
-       error only if one of those slots held a valid beat. ``aligned`` stays
-       set and an open packet goes on.
+       alignment error only if one of those slots held a valid beat.
+       ``aligned`` stays set and an open packet goes on.
    * - set
      - 8
      - Replaces slot 8. The previous frame was judged at slot 7 and is
-       computed if complete. No error, and an open packet goes on.
+       computed if complete. No alignment error, and an open packet goes on.
 
-Every marker, at any count, is also a symbol boundary and starts a merge as
-described in *Afognak-BFC specification*, section "Symbols, merge and bank
-swap".
+Every marker, at any count and whether or not ``aligned`` is set, is also a
+symbol boundary and starts a merge as described in *Afognak-BFC
+specification*, section "Symbols, merge and bank swap", and a marker that
+arrives while the merge is busy gives that case's error.
 
 Other cases
 -----------

@@ -89,7 +89,7 @@ otherwise, and ``count`` is loaded with the slot plus one, or with 0 after slot
 8. The counter runs modulo 9 from reset whether or not ``aligned`` is set.
 
 While ``aligned`` is clear, every beat except a marker is ignored. A marker sets
-``aligned`` without error and is slot 0 of a new frame. While ``aligned`` is
+``aligned``, with no alignment error, and is slot 0 of a new frame. While ``aligned`` is
 set, a valid beat in slots 0 to 7 is written into the fill bank at the position
 of its slot, and the validity of each slot is recorded. A valid word in slot 8
 goes to the configuration decoder. A sample is never taken from slot 8.

@@ -221,7 +221,7 @@ finish on this design. None is excluded.
 | mutant | change | why no pin shows it | own check |
 |---|---|---|---|
 | 22 | lane 1 operand clock gate enabled always | the operand registers feed only stage 1, which reads them in the cycle after each step's load; extra loads in idle cycles are overwritten before use, so only power changes | caught by `make internal-check` in all ten runs (lane 1 loads its operands in the ninth slot and after the last frame) |
-| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load | none; the gate covers data registers alone, which the specification keeps through a reset, so the mutant meets the specification |
+| 92 | reset term missing from the gain multiplier's stage-1 gate | only data captured during reset changes; every later use is preceded by a fresh load | none; the specification forces every clock gate open while `rst_q` is high, the gates over data registers alone included, and names the merge engine's gain-stage registers among them (section Reset), so the mutant breaks the specification; it changes no output because the stage is loaded again before any use, and no check covers the reset term of the gates over data registers alone |
 | 93 | merge gain stage not cleared by reset or a restarting marker | after a restart, and after a reset once the next marker opens the merge's root gate, the leftover gain steps write one stale row about 19 cycles after the marker; that merge writes the same row again at least 60 cycles after its marker, and no swap comes in between | caught by `make internal-check` in `test=reset`, `test=merge_update` and `test=mixed` (a shadow-bank write that is not the model's next row) |
 
 The rules that catch 22 and 93 name signals inside the RTL. The sign-off's
